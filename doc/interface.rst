@@ -1,0 +1,399 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour at the block boundary
+.. ===========================================================================
+
+=====================================
+Hymettus-CBF block interface
+=====================================
+
+Hymettus-CBF takes eight complex sample lanes from the down-converters,
+splits each lane into 32 subchannels with a polyphase filter bank and a
+32-point FFT, and sends the 256 subchannel samples of each frame to 256
+output slots under one of four routing maps. A 210-bit downlink bus of the
+neighbouring slice passes through the block on two register stages. This
+document gives every port and register, and the behaviour at the block
+boundary, in enough detail to verify the block from it.
+
+1 Conventions
+=============
+
+All times are counted in cycles of the clock named. "Edge n" is the n-th
+rising edge of that clock. An input "at cycle n" is the value sampled at
+edge n. An output "at cycle n" is the value driven after edge n-1 and
+sampled by the receiver at edge n. Vectors are little-endian, and signed
+values are two's complement. ``floor`` is rounding towards minus infinity
+(an arithmetic right shift). ``sat_W(x)`` clamps ``x`` to the range of a
+W-bit signed number, from -2^(W-1) to 2^(W-1)-1.
+
+The sizing parameter ``TAPS`` (taps per polyphase branch) lies between 6
+and 10. The figures below hold for any legal ``TAPS``. The value built is
+given in the specification.
+
+2 Ports
+=======
+
+The ports are listed by block edge in the following table.
+
+=========================  =====  ======  ========  =========================================
+Port                       Dir    Width   Clock     Function
+=========================  =====  ======  ========  =========================================
+``clk``                    in     1       --        main clock, 140 MHz
+``rst_n``                  in     1       --        ``clk`` domain reset, active low
+``reg_clk``                in     1       --        register port clock, 25 MHz
+``reg_rst_n``              in     1       --        ``reg_clk`` domain reset, active low
+``ddc_data``               in     192     clk       lane ``l`` in bits 24l+23:24l, I in 23:12, Q in 11:0
+``ddc_valid``              in     8       clk       one bit per lane
+``out_data``               out    26      clk       routed sample, I in 25:13, Q in 12:0
+``out_port``               out    3       clk       output port of the slot
+``out_slot``               out    5       clk       slot within the port
+``out_frame``              out    1       clk       first slot of an output frame
+``out_valid``              out    1       clk       routed sample present
+``dl_in``                  in     210     clk       downlink bus from the neighbouring slice
+``dl_out``                 out    210     clk       downlink bus, two cycles later
+``hop_strobe``             in     1       clk       one-cycle hop request
+``reg_req``                in     1       reg_clk   register request
+``reg_wr``                 in     1       reg_clk   1 for a write
+``reg_addr``               in     16      reg_clk   byte address
+``reg_wdata``              in     32      reg_clk   write data
+``reg_ack``                out    1       reg_clk   register acknowledge
+``reg_rdata``              out    32      reg_clk   read data, valid while ``reg_ack`` is high
+``scan_en``                in     1       --        scan shift enable
+``test_mode``              in     1       --        test mode, resets taken from the pins
+``scan_in``                in     16      --        scan chain inputs
+``scan_out``               out    16      --        scan chain outputs
+=========================  =====  ======  ========  =========================================
+
+``test_mode`` and ``scan_en`` are held low in functional operation. Every
+functional input is sampled by a register with no logic ahead of it, and
+every functional output is driven by a register.
+
+3 Sample stream in
+==================
+
+3.1 Lanes and rounds
+--------------------
+
+Each lane delivers one complex sample every 16 cycles on average. A sample
+is taken at every cycle in which its ``ddc_valid`` bit is high. The block
+serves the lanes in a fixed round of 16 cycles, lane ``l`` at round cycle
+``2l``. Each lane has a two-entry queue between the port register and its
+round slot.
+
+The first round starts when the first sample of lane 0 after ``rst_n`` is
+released reaches the sequencer. Let edge 0 be the edge at which that first
+``ddc_valid[0]`` is sampled high. Round ``r`` (r = 0, 1, ...) then takes
+lane ``l``'s queue head in a fixed cycle ``D + 16r + 2l``, where ``D`` is a
+constant of the implementation (section 7). The schedule never slips and
+never stops until the next ``rst_n``.
+
+Round ``r`` carries branch ``b = r mod 32`` of frame ``f = floor(r / 32)``
+for all eight lanes. Lane ``l`` is input port ``l``. A frame is therefore
+32 samples per port, 256 samples in all, and lasts 512 cycles.
+
+To keep the latency fixed, each down-converter must deliver at a fixed
+phase within the round. Lane 0 delivers sample ``k`` (k = 0, 1, ...) at
+cycle ``16k``. Lane ``l`` delivers sample ``k`` at cycle ``16k + P_l`` with
+a fixed phase ``P_l`` in 0 to 15. Any fixed set of phases gives the same
+output.
+
+3.2 Underflow and overflow
+--------------------------
+
+If a lane's queue is empty at its slot, the slot takes a zero sample (I and
+Q zero). If a lane delivers a sample while its queue holds two samples and
+the slot of that cycle does not take one, the new sample is lost. Either
+event sets the lane's sticky flag in ``STATUS`` (section 6), but only once
+the lane is armed. A lane is armed by its first sample after ``rst_n`` is
+released, so a lane whose first sample comes after its first slots sets no
+flag for them. A slot of a lane that is not yet armed takes zero.
+
+A lost sample or a zero slot does not move the schedule. After an
+underflow the lane's later samples keep their rounds. After an overflow
+the lost sample is the newest one, and the queue keeps its two older
+samples.
+
+4 Signal processing
+===================
+
+The block is bit-exact to the reference model ``model/hymettus_model.py``.
+The arithmetic is defined below.
+
+4.1 Polyphase filter
+--------------------
+
+The prototype filter ``h[n]``, n = 0 to 32·TAPS-1, has 16-bit signed
+coefficients generated by ``model/coefficients.py``. They are scaled so
+that for every branch ``b`` the sum of ``|h[32m+b]|`` over m is at most
+32,767.
+
+Let ``x_p[f][b]`` be the complex sample of port ``p``, frame ``f``, branch
+``b`` (the sample that round ``32f+b`` took for lane ``p``). The filter
+output of that port, frame and branch is::
+
+    y_p[f][b] = sat_16( floor( S / 2^11 ) )
+    S         = sum over m = 0..TAPS-1 of h[32m + 31 - b] * x_p[f-m][b]
+
+computed separately for I and Q. Branch ``b`` meets the coefficients in
+reverse order within each block of 32, which makes the bank a convolution
+with ``h`` followed by decimation by 32. A sample of a frame before frame 0
+is zero, so the output after ``rst_n`` equals that of a filter started from
+a zero state. With the scaling above ``floor(S / 2^11)`` stays within
+-32,767 to 32,766, so the saturation never acts. It is kept as a guard.
+
+4.2 FFT
+-------
+
+For each port and frame, the 32 filter outputs ``v[n] = y_p[f][n]``
+(n = 0 to 31) pass through five butterfly stages, s = 0 to 4, with
+half-span ``L = 16 >> s``. Each stage works on the vector in place. For
+every block start ``g`` (a multiple of ``2L``) and every ``i`` below
+``L``, with ``a = v[g+i]`` and ``c = v[g+i+L]``::
+
+    v[g+i]   = floor( (a + c) / 2 )
+    v[g+i+L] = floor( (a - c) / 2 )
+
+for I and Q separately. After the butterflies of stages 0 to 3, every
+position ``q`` is multiplied by a rotation ``R_s(q)``:
+
+=====  ==========================================================
+Stage  Rotation of position q (0 to 31)
+=====  ==========================================================
+0      ``-j`` for q = 24 to 31, none elsewhere
+1      ``W^e`` with e = (q mod 8) · bitrev2(floor(q / 8))
+2      ``-j`` for (q mod 8) = 6 or 7, none elsewhere
+3      ``W^e`` with e = 4 · (q mod 2) · bitrev2(floor((q mod 8) / 2))
+4      none
+=====  ==========================================================
+
+``bitrev2`` reverses two bits (0, 2, 1, 3). ``W^e`` is
+``exp(-j·2π·e/32)``, held as ``C(e) = round(cos(2πe/32) · 2^14)`` and
+``S(e) = round(sin(2πe/32) · 2^14)`` (half away from zero), so that
+``W^e = (C - jS) / 2^14``. A product with ``W^e`` is::
+
+    re = sat_16( floor( (a·C + b·S + 2^13) / 2^14 ) )
+    im = sat_16( floor( (b·C - a·S + 2^13) / 2^14 ) )
+
+for an input ``a + jb``. At e = 0 this returns the input unchanged. A
+product with ``-j`` turns ``a + jb`` into ``sat_16(b) + j·sat_16(-a)``.
+
+After stage 4, position ``q`` holds subchannel ``bitrev5(q)``. Subchannel
+``c`` of port ``p`` is the sample ``X_p[f][c]`` at source address
+``{p, c}`` (port in bits 7:5, subchannel in bits 4:0). The stage
+arrangement is that of a radix-2^2 decimation-in-frequency FFT. The
+scaling by one half at every stage prevents overflow in the butterflies,
+at a bias of about a quarter of an LSB per stage from the floor. A
+rotation can raise one component to about 46,300, and the saturation at
+every rotation clamps it. A frame that saturates there also disturbs its
+other subchannels, as the reference model does.
+
+4.3 Switch and output format
+----------------------------
+
+Each map holds 256 entries, one per output slot ``s`` (0 to 255). An entry
+holds the source address in bits 7:0, the unsigned gain ``G`` (format
+1.11, 0x800 is unity) in bits 19:8 and the enable in bit 20.
+
+For output slot ``s`` of frame ``f`` under map ``M``, with
+``X = X_src[f]`` the source sample (16-bit I and Q)::
+
+    out_I = sat_13( floor( X_I · G / 2^14 ) )     if enabled, else 0
+    out_Q = sat_13( floor( X_Q · G / 2^14 ) )     if enabled, else 0
+
+The division by 2^14 removes the 11 fraction bits of the gain and the three
+low bits of the 16-bit sample. ``sat_13`` clamps to -4,096 to 4,095.
+
+5 Output stream and frame timing
+================================
+
+5.1 Output order
+----------------
+
+Every output frame carries the 256 slots in order, one every two cycles,
+with ``out_valid`` high in the cycle of each slot and low in the cycle
+between. ``out_port`` is ``s[7:5]``, ``out_slot`` is ``s[4:0]``, and
+``out_frame`` is high with slot 0 only. A disabled slot is sent as zero
+with ``out_valid`` high. ``out_data``, ``out_port``, ``out_slot`` and
+``out_frame`` hold their values in the cycles where ``out_valid`` is low.
+
+After ``rst_n``, ``out_valid`` stays low until frame 0 is sent. From then
+on the output stream never pauses.
+
+5.2 Latency
+-----------
+
+Let ``E_f`` be the cycle in which slot 0 of frame ``f`` is sent
+(``out_frame`` and ``out_valid`` high). The latency ``E_f - 16·32·f``,
+measured from the cycle of frame ``f``'s first sample on lane 0, is the
+constant ``LATENCY`` of section 7, at most 1,200 cycles.
+
+5.3 Map boundary and hop
+------------------------
+
+The map used for a frame is chosen once per frame, at the frame's map
+boundary. A hop request changes the active map at a boundary.
+
+``hop_strobe`` is a one-cycle pulse. A strobe at cycle ``t`` with
+``CONTROL.HOP_ENABLE`` set applies to the first output frame whose
+``E_f`` satisfies ``E_f >= t + H``, where ``H`` is the constant of section
+7. That frame and all later ones use the map that ``NEXT_MAP`` names at
+cycle ``E_f - H + 2``. Several strobes before one boundary act as one.
+A strobe while ``HOP_ENABLE`` is clear is ignored. ``STATUS.HOP_PENDING``
+is set from a strobe until the boundary that takes it.
+
+The active map after ``rst_n`` is map 0.
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are byte addressed with 32-bit words. An address that is not
+listed reads zero and ignores writes. Every access is acknowledged.
+
+===============  ===========  ======  =======================================================
+Address          Name         Access  Contents
+===============  ===========  ======  =======================================================
+0x0000           ``ID``       RO      0x4843_4246
+0x0004           ``CONTROL``  RW      bit 0 ``HOP_ENABLE`` (reset 1); bit 1 reserved, reads 0
+0x0008           ``NEXT_MAP`` RW      bits 1:0, the map that the next hop selects (reset 0)
+0x000C           ``STATUS``   RO/W1C  see 6.2
+0x1000-0x1FFC    ``MAP``      RW      map ``m`` slot ``s`` at 0x1000 + 0x400·m + 4·s, bits 20:0
+===============  ===========  ======  =======================================================
+
+Bits that are not listed read zero. A write to bits 31:21 of a map entry is
+ignored.
+
+6.2 STATUS
+----------
+
+The fields of ``STATUS`` are listed in the following table. Writing 1 to a
+W1C bit clears it. If a flag is set and cleared in the same cycle, it stays
+set.
+
+======  ==================  ======  ==============================================
+Bits    Field               Access  Meaning
+======  ==================  ======  ==============================================
+7:0     ``UNDERFLOW``       W1C     lane ``l`` had an empty queue at its slot
+15:8    ``OVERFLOW``        W1C     lane ``l`` lost a sample to a full queue
+16      ``WRITE_DROP``      W1C     a map write was dropped because its map was active
+17      ``CLEAR_BUSY``      RO      the map clear after ``rst_n`` is running
+19:18   ``ACTIVE_MAP``      RO      the map in use for the current frame
+20      ``HOP_PENDING``     RO      a hop strobe waits for its boundary
+======  ==================  ======  ==============================================
+
+6.3 Map access
+--------------
+
+The switch reads the active map once in every slot. The register port reads
+any map and writes any map that is not active. A write is performed in one
+``clk`` cycle. If its map is the active one in that cycle, the write is
+dropped, ``WRITE_DROP`` is set, and the access is still acknowledged. A
+write to the map that a pending hop will select is performed, and the new
+entry is in use from the boundary on. Whether a write near a boundary finds
+its map idle or active depends on the cycle in which it is performed, which
+the host does not control: the host must read ``WRITE_DROP`` to learn the
+outcome. A read of the active map returns the entry that the switch uses in
+that frame.
+
+After ``rst_n`` is released, the block clears every entry of all four maps
+(all zero: enable low) in 256 cycles. ``CLEAR_BUSY`` is set meanwhile, and
+no register access is performed until the clear ends.
+
+7 Constants of the implementation
+=================================
+
+The constants below are fixed by the RTL and measured by the testbench.
+
+=============  =======  =====================================================
+Name           Value    Meaning
+=============  =======  =====================================================
+``D``          TBD      cycle of round 0's lane 0 slot after the first sample
+``LATENCY``    TBD      cycles from a frame's first lane 0 sample to its slot 0
+``H``          10       hop strobe to ``out_frame`` of the first frame it applies to
+=============  =======  =====================================================
+
+8 Register port
+===============
+
+8.1 Handshake
+-------------
+
+The register port is a four-phase request and acknowledge on ``reg_clk``.
+The host sets ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and raises
+``reg_req``. It keeps them until ``reg_ack`` is high, then lowers
+``reg_req``. The block lowers ``reg_ack`` after it sees ``reg_req`` low.
+For a read, ``reg_rdata`` is valid in every cycle in which ``reg_ack`` is
+high. The next request may be raised once ``reg_ack`` is low.
+
+The access is performed in the ``clk`` domain. From ``reg_req`` high to
+``reg_ack`` high takes about 4 ``reg_clk`` cycles plus 8 ``clk`` cycles, and
+the port carries about one access every 8 ``reg_clk`` cycles.
+
+8.2 Resets and the register port
+--------------------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The two domains meet only through the
+request and acknowledge levels, each crossing on a two-stage synchronizer,
+so either reset may come at any time without the other.
+
+================================  ===========================================================
+Event                             Outcome
+================================  ===========================================================
+``rst_n`` alone, idle             registers, flags, maps and the switch restart; the map clear runs
+``rst_n`` alone, request pending  the access is performed after the clear ends and is acknowledged;
+                                  a write that was already performed may be performed a second time
+``reg_rst_n`` alone, idle         ``reg_ack`` low; ``clk`` domain state unchanged
+``reg_rst_n`` alone, in flight    ``reg_ack`` low, the request is abandoned; an access already begun in
+                                  ``clk`` completes, so a register or map entry holds either its old or
+                                  its new value
+both together                     as ``rst_n`` alone, with no request pending
+================================  ===========================================================
+
+``reg_ack`` never rises while either domain is in reset. After
+``reg_rst_n`` is released, a high ``reg_req`` is taken as a new request
+once the ``clk`` side has dropped the acknowledge of any abandoned access.
+A host that keeps ``reg_req`` high through either reset is therefore
+always acknowledged in the end.
+
+8.3 Minimum reset lengths
+-------------------------
+
+``rst_n`` must be low for at least 4 ``clk`` cycles (28.6 ns), and
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles (160 ns). Both are
+asserted asynchronously, so the minimum covers the reset pulse width of
+the flip-flops and both synchronizer stages. In ``test_mode`` the resets
+reach the flip-flops straight from the pins.
+
+9 Downlink bus
+==============
+
+``dl_out`` at cycle ``n + 2`` equals ``dl_in`` at cycle ``n``. The two
+register stages have no reset and no clock gate, so the bus passes in
+every cycle, also while ``rst_n`` is low.
+
+10 Collisions and order
+=======================
+
+Every case in which two requests meet on one resource is listed with its
+outcome in the following table.
+
+===============================================  ============================================================
+Case                                             Outcome
+===============================================  ============================================================
+hop strobe near a map boundary                   the boundary rule of 5.3 decides, to the cycle
+two strobes before one boundary                  one hop
+``NEXT_MAP`` written near a boundary             the value at cycle ``E_f - H + 2`` is used
+map write to the active map                      dropped, ``WRITE_DROP`` set, acknowledged
+map write to the map of a pending hop            performed; in use from the boundary
+map write while the boundary makes it active     performed if its cycle comes first, else dropped
+map read of the active map                       the entry in use for that frame
+switch read and register access on one map       the switch reads in the first cycle of each slot, the
+                                                 register port in the second, so neither waits
+flag set and its W1C clear in one cycle          the flag stays set
+lane delivers into a full queue                  the new sample is lost, ``OVERFLOW`` set (armed lanes)
+lane empty at its slot                           zero sample, ``UNDERFLOW`` set (armed lanes)
+register access during the map clear             performed after the clear
+either reset during an access                    section 8.2
+===============================================  ============================================================

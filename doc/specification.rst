@@ -1,0 +1,572 @@
+.. ===========================================================================
+.. specification.rst : design specification of Hymettus-CBF
+.. ===========================================================================
+
+=====================================
+Hymettus-CBF design specification
+=====================================
+
+Hymettus-CBF is one slice of the receive channelizer and routing switch of
+a payload processor. It is closed flat, as one level named
+``hymettus_cbf``, in IHP SG13G2 at 140 MHz. The behaviour at the ports and
+registers is given in the interface document. This document gives the
+units, their internal streams, the memories, and the physical plan.
+
+1 Units
+=======
+
+The units are listed in data-flow order, with their instance names in the
+top level, in the following table.
+
+===========================  ========================  ================================================
+Module                       Instance                  Function
+===========================  ========================  ================================================
+``input_sequencer``          ``u_input_sequencer``     lane queues, round schedule, flags
+``tap_delay_line``           ``u_tap_delay_line``      tap banks, addressing, read capture, start mask
+``coefficient_rom``          ``u_coefficient_rom``     prototype coefficients and rotator
+``polyphase_mac``            ``u_polyphase_mac``       multipliers and adder tree
+``fft32_sdf``                ``u_fft32_sdf``           radix-2^2 delay-feedback FFT, 8 ports
+``slot_switch``              ``u_slot_switch``         pages, page and map schedule, gain, format
+``map_store``                ``u_map_store``           map banks, access phases, clear
+``hop_control``              ``u_hop_control``         hop strobe, active and next map
+``register_port``            ``u_register_port``       ``reg_clk`` front end and handshake
+``control_registers``        ``u_control_registers``   registers in the ``clk`` domain
+``downlink_pipe``            ``u_downlink_pipe``       two register stages of ``dl_in``
+``sram_256x32``              see 3                     wrapper of the SRAM macro
+``clock_gate``               --                        wrapper of ``sg13g2_slgcp_1``
+``sync_cell``                --                        two-stage synchronizer
+``reset_sync``               --                        reset synchronizer with test bypass
+===========================  ========================  ================================================
+
+2 Internal streams
+==================
+
+2.1 Sample stream into the filter
+---------------------------------
+
+``input_sequencer`` sends one sample every two cycles once it has started:
+lane ``p`` of round ``r`` as sample index ``i = 8r + p``, so the order is
+frame, then branch, then port. With each sample it gives the port, the
+branch ``r mod 32``, the frame start (``r mod 32 = 0`` and ``p = 0``), and
+the 12-bit I and Q.
+
+2.2 Filter output
+-----------------
+
+``polyphase_mac`` sends ``pfb_valid`` once every two cycles with
+``pfb_i`` and ``pfb_q`` (16 bits each) in the same order, and
+``pfb_first`` with the first sample of each frame (branch 0, port 0).
+
+2.3 FFT output
+--------------
+
+``fft32_sdf`` sends ``fft_valid`` once every two cycles with ``fft_i`` and
+``fft_q`` (16 bits each), the port ``fft_port``, the natural subchannel
+index ``fft_bin``, and ``fft_first`` with the first sample of each frame.
+Within a frame the stream index is ``j = 8k + p``, where ``k`` is the
+output position of the delay-feedback pipeline and the subchannel is
+``bitrev5(k)``.
+
+3 Memories
+==========
+
+All memories are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` single-port macros,
+instantiated only in ``sram_256x32``, which ties the BIST inputs low and
+``A_DLY`` high. The wrapper has the ports ``clk``, ``enable``, ``write``,
+``address[7:0]``, ``write_data[31:0]`` and ``read_data[31:0]``, and
+names the macro instance ``macro``. A read with ``enable`` high and
+``write`` low at edge ``n`` gives its data after edge ``n``, to be
+captured at edge ``n + 1``.
+
+========================================  ================  ======================================
+Wrapper instance                          Unit              Contents
+========================================  ================  ======================================
+``tap_bank_0`` to ``tap_bank_<TAPS-1>``    tap_delay_line    tap samples, address {port, branch}
+``page_0``, ``page_1``                    slot_switch       one frame of subchannel samples each
+``map_0`` to ``map_3``                    map_store         one routing map each
+========================================  ================  ======================================
+
+The tap word holds I in bits 23:12 and Q in bits 11:0, with bits 31:24
+zero. The page word holds I in bits 31:16 and Q in bits 15:0. The map word
+is the map entry of the interface document, bits 31:21 zero.
+
+4 Frame schedule and latency budget
+===================================
+
+4.1 Rounds
+----------
+
+The input sequencer serves the eight lanes in a round of 16 cycles, lane
+``l`` in round cycle ``2l``. Round ``r`` carries branch ``r mod 32`` of
+frame ``floor(r / 32)`` for every port, so the stream into the filter is
+branch-major and port-minor, and a frame of 256 samples lasts 512 cycles.
+The first round starts ``D`` cycles after the first ``ddc_valid[0]`` that
+follows the release of ``rst_n`` (interface document, section 3.1). The
+schedule never slips, so every later step of the data path comes a fixed
+number of cycles after the frame's first sample.
+
+4.2 Tap banks
+-------------
+
+Bank ``b`` holds one tap sample for every port and branch, at address
+``{port[2:0], branch[4:0]}``. In frame ``f`` every new sample is written to
+bank ``w = (-f) mod TAPS`` at its address, and in the same cycle the other
+``TAPS-1`` banks are read at that address. Tap ``m`` of the branch (the
+sample of frame ``f-m``) then lies in bank ``(w + m) mod TAPS``, and bank
+``b`` holds tap ``(b - w) mod TAPS``. The taps of a branch are therefore
+always in different banks, and the bank being written holds only the
+sample that leaves the window.
+
+Because the write pointer counts down, the assignment of taps to banks is a
+rotation by ``w``. The coefficient rotator hands bank ``b`` the coefficient
+``h[32·((b - w) mod TAPS) + branch]``, which costs less than rotating the
+192 bits of tap data. A pointer that counted up would give a reflection,
+which no rotator can serve.
+
+The write pointer and the banks of three taps in the first frames at
+``TAPS`` = 8 are given in the following table.
+
+=======  ==========  =============  =============  =============
+Frame    Written     Bank of        Bank of        Bank of
+``f``    bank ``w``  tap 0          tap 1          tap 7
+=======  ==========  =============  =============  =============
+0        0           0              1              7
+1        7           7              0              6
+2        6           6              7              5
+8        0           0              1              7
+9        7           7              0              6
+=======  ==========  =============  =============  =============
+
+A single-port macro does not return the word it writes, so the written
+bank's read data is not used. Tap 0 is the new sample, taken from the
+sequencer's output register. Each sample uses the first cycle of its
+two-cycle slot on every bank, and the second cycle is free. Until ``TAPS``
+frames have passed since ``rst_n``, every tap ``m`` with ``m > f`` is
+masked to zero. Stale bank contents therefore never reach an output, and
+the output equals that of a filter started from a zero state.
+
+4.3 Filter and FFT pipeline
+---------------------------
+
+The read data of all banks is captured in one 192-bit register at the
+macro pins. The ``TAPS`` multipliers take the I parts in the first cycle of
+a slot and the Q parts in the second, into one adder tree, so the filter
+runs at full rate on half the multipliers. The multipliers and the adder
+tree take two pipeline stages each.
+
+The FFT is a radix-2^2 single-path delay-feedback pipeline of five stages.
+Its delay lines hold 128, 64, 32, 16 and 8 words because eight ports are
+interleaved. At one sample every two cycles its 248 words of delay take
+496 cycles, and its output comes in bit-reversed order within each port.
+
+4.4 Page schedule
+-----------------
+
+Each FFT output is written to the write page at ``{port, subchannel}`` in
+natural order, so the address undoes the bit reversal. Let ``W`` be the
+cycle of a frame's first page write. The frame's writes fall at
+``W + 2j`` (j = 0 to 255), the last one (source ``{7, 31}``) at
+``W + 510``. The pages alternate by frame, so the frame after next writes
+the same page again from ``W + 1024``, starting with source ``{0, 0}``.
+With any legal map every read of the page must therefore fall between
+``W + 511`` and ``W + 1023``. The 256 reads are two cycles apart and span
+511 cycles, so the first read must fall in ``W + 511`` to ``W + 513``.
+
+The schedule of output slot ``s`` (0 to 255) is given in the following
+table.
+
+=============================  ================  ===============================================
+Event                          Cycle             Note
+=============================  ================  ===============================================
+page write of sample ``j``     ``W + 2j``        write page, address ``{port, subchannel}``
+map read of slot ``s``         ``W + 511 + 2s``  active map, first cycle of the slot
+source capture                 ``W + 512 + 2s``  map capture register
+page read of slot ``s``        ``W + 513 + 2s``  read page, addressed from the capture register
+last page read                 ``W + 1023``      slot 255
+next write of the same page    ``W + 1024``      frame after next
+=============================  ================  ===============================================
+
+The page address is taken from the map capture register with only the
+page's address select between them, and the read-page select is pipelined
+with the address. The page word is multiplied by the gain in a product
+register, passes the format stage (truncation and saturation to 13 bits)
+and is held in the output register.
+
+4.5 Map boundary
+----------------
+
+The map read of slot 0 (``W + 511``) is the map boundary. The active map
+changes there, and ``out_frame``, the write-drop test and the hop-guard
+point are delayed copies of that one register, so they cannot disagree
+about which frame a hop belongs to. The hop rule of the interface document
+(section 5.3, with ``H`` = 10) follows from this boundary.
+
+The switch reads the active map in the first cycle of each slot. The
+register port reads any map in the second cycle and writes an idle map in
+either cycle. After ``rst_n`` a sweep of 256 cycles clears every entry of
+all four maps, and no register access is performed until it ends.
+
+4.6 Latency budget
+------------------
+
+The latency from a frame's first lane 0 sample to its ``out_frame`` is
+built up as in the following table. The pipeline figures are estimates
+until the testbench measures ``LATENCY`` (``FIGURE latency_cycles``), and
+the measured value then replaces this table's total.
+
+=============================================  =====================  ==============
+Part                                           Cycles                 Basis
+=============================================  =====================  ==============
+lane 0 sample to its first round slot          ``D``                  RTL constant
+filter and FFT pipeline registers              about 30               estimate
+FFT delay lines (248 words)                    496                    structure
+first page write to first page read            513                    schedule (4.4)
+page read to ``out_frame``                     about 7                estimate
+total                                          about 1,046 + ``D``    estimate
+limit                                          1,200                  requirement
+=============================================  =====================  ==============
+
+The margin of about 154 cycles less ``D`` is the room for every pipeline
+stage added later. The latency must be the same in every run, whatever the
+lane phases and the time of the reset release.
+
+5 Floorplan
+===========
+
+5.1 Core size
+-------------
+
+The core area is (standard-cell area + macro area) / 0.46, measured on the
+netlist that enters placement with the scan flops in, at an aspect ratio
+of 1.5:1, east-west long. The figures in the following table are planning
+estimates from the unit estimates (about 29,900 cells and 10,500 flops at
+``TAPS`` = 8). The first synthesis replaces them, and the outline is
+locked at RTL freeze.
+
+=============================================  ===================  ===========
+Item                                           Value                Basis
+=============================================  ===================  ===========
+standard cells with scan flops                 870,000 um2          estimate
+macros, 14 of 416.64 um by 118.78 um           692,839 um2          abstract
+sum                                            1,562,839 um2        estimate
+core area at 46% utilization                   3.40 mm2             estimate
+core height, sqrt(area / 1.5)                  1,505 um             estimate
+core width, 1.5 times the height               2,260 um             estimate
+=============================================  ===================  ===========
+
+At ``TAPS`` = 10 the block has 16 macros (791,816 um2) and a core about 8%
+larger. The outline is recomputed once ``TAPS`` is chosen.
+
+5.2 Regions
+-----------
+
+The regions follow the data flow from west to east. Coordinates are in um,
+for the core, with the origin at the south-west corner. The regions are
+listed in the following table.
+
+==================  ==========================================  ==========================================
+Region              Contents                                    Place
+==================  ==========================================  ==========================================
+tap block           tap banks in two columns of four rows       x 0 to 853, full height
+input band          lane queues and sequencer, ``ddc_*`` pins   west edge, between the two bank pairs
+MAC                 coefficient ROM, multipliers, adder tree    centre of the tap block, between
+                                                                channels A and B
+FFT                 delay lines and butterflies                 x 873 to 1,740, full height
+crossing channel    ``downlink_pipe``, ``dl_in`` and            about 220 um wide inside the FFT region
+                    ``dl_out`` pins
+switch column       pages 0 and 1, maps 0 and 1, maps 2 and 3   x 1,843 to 2,260, upper two thirds
+switch strip        page and map logic, gain and format         x 1,740 to 1,823, full height
+                    stage, spare gates
+control corner      register port, control registers, hop       south-east, below the switch column
+                    control, south pins
+==================  ==========================================  ==========================================
+
+In the tap block, banks 0 and 1 sit at the north edge (R0, pins down) over
+banks 2 and 3 (MX, pins up), with channel A between them. Banks 4 and 5
+(R0) sit over banks 6 and 7 (MX, at the south edge), with channel B
+between them. Two macro widths (833.3 um) and a 20 um gap between the
+columns give the block's 853 um, and the FFT region begins after a 20 um
+halo. The MAC and the input band fill the band between the two pairs,
+about 910 um high.
+
+In the switch column, pages 0 and 1 face each other at the north-east
+corner, and maps 0 and 1, then maps 2 and 3, face each other below them.
+The macros are flush with the east edge, so the page channel reaches the
+east edge, where the output pins sit. Three face-to-face pairs of
+297.6 um each take 893 um, within the upper two thirds (1,003 um) of the
+core height. The switch strip leaves a 20 um halo to the column. Its
+logic (about 52,700 um2, estimate) fills the strip's 124,900 um2 to about
+42%, below the 55% that the late changes need (section 10).
+
+At an odd ``TAPS`` the bank row without a partner gets a channel of its own
+facing the MAC.
+
+5.3 Macros, halos and channels
+------------------------------
+
+Every macro keeps a halo of at least 20 um to standard cells. The channel
+in front of the pins of a face-to-face pair is at least 60 um wide. It
+holds the capture registers at the macro pins and the hold delay cells of
+the macro inputs (section 6.2), and carries soft blockages for every other
+cell. The macros are placed by a script that finds them by name.
+
+One alternative floorplan, with the tap banks in edge rows north and
+south, is compared with this one at global placement and global routing.
+Only the router's overflow decides between them.
+
+5.4 Pins
+--------
+
+The pins are placed by edge as in the following table. Their layers and
+exact positions come from the floorplan run.
+
+=======  =============================================================  =====  ================================
+Edge     Ports                                                          Pins   Place
+=======  =============================================================  =====  ================================
+west     ``ddc_data[191:0]``, ``ddc_valid[7:0]``                        200    input band
+east     ``out_data[25:0]``, ``out_port[2:0]``, ``out_slot[4:0]``,      36     page channel
+         ``out_frame``, ``out_valid``
+north    ``dl_in[209:0]``                                               210    crossing channel
+south    ``dl_out[209:0]``                                              210    crossing channel
+south    ``hop_strobe``, ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``,    122    control corner
+         ``reg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+         ``scan_out[15:0]``
+=======  =============================================================  =====  ================================
+
+5.5 Crossing channel
+--------------------
+
+The macros block Metal1 to Metal4, so the 210-bit downlink bus crosses the
+block in a channel of about 220 um inside the FFT region, where no macro
+stands from the north edge to the south edge. Stage 1 of the bus is placed
+near the north edge and stage 2 near the south edge. The 210 wires between
+them take under a quarter of the channel's vertical tracks (about 916 on
+Metal2 and Metal4 at a pitch of 0.48 um), so FFT cells may be placed under
+the bus. The bus has exactly two register stages, fixed by the
+neighbouring slice's latency budget, so no stage can be added.
+
+6 Clocks
+========
+
+6.1 Clock trees
+---------------
+
+The two clock trees are listed in the following table.
+
+===========  ===========  ======================  =================================================
+Clock        Period       Root                    Sinks
+===========  ===========  ======================  =================================================
+``clk``      7.1428 ns    near the core centre    flops, clock gates and the 14 macros
+``reg_clk``  40 ns        control corner          register port front end and its synchronizers
+===========  ===========  ======================  =================================================
+
+The tree of ``clk`` ends in leaf clusters of at most eight sinks, because
+the library's default fanout limit of 8 binds clock nets too. The clusters
+in the switch strip and the control corner keep a fanout of six or less
+(section 10). Both clocks run at 25 MHz in scan shift.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, with
+``scan_en`` on their test input, so every gate is open during scan shift.
+The FFT delay lines and the wide pipeline registers are gated by the
+sample enable, since they load only every second cycle.
+
+6.2 Early macro clock
+---------------------
+
+The clock pins of the SRAM macros are clocked 0.5 to 1.0 ns earlier than
+the registers around them. The read access takes 5.1 to 5.4 ns of the
+7.14 ns period at the slow corner. This leaves about 1.7 ns for the setup
+uncertainty (0.21 ns), 5% OCV on the access (about 0.27 ns), the capture
+register's setup and the clock skew, and the early clock adds its offset
+to that margin. The address and write data then reach the macro later in
+its cycle, which their several nanoseconds of setup slack allow.
+
+The early clock also eases hold on the macro inputs. At realistic slews
+the address and data inputs need about 1.1 ns of hold at the slow corner
+and 0.45 ns at the fast corner. The offset is set within 0.5 to 1.0 ns
+from the read and hold slacks of the first clock tree run. Short paths
+that still miss hold get delay cells, and room for up to about 500 inputs
+is left beside the capture registers.
+
+7 Power
+=======
+
+The grid carries ``VDD`` and ``VSS`` only, on the layers listed in the
+following table.
+
+============  ===========  ==========================================================
+Layer         Direction    Use
+============  ===========  ==========================================================
+Metal1        east-west    rails along the standard-cell rows
+Metal4        north-south  supply pins of the macros (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+Metal5        east-west    straps over each macro row, crossing the macros' Metal4 pins
+TopMetal1     north-south  straps over the whole block, the block's supply pins
+TopMetal2     east-west    chip grid, not used by the block
+============  ===========  ==========================================================
+
+The TopMetal1 straps reach the Metal1 rails through stacked vias where they
+cross them, and they are the block's supply pins for the chip's TopMetal2
+grid. The Metal5 straps join the macro pins ``VDD!`` and ``VDDARRAY!`` to
+``VDD`` and ``VSS!`` to ``VSS``. Metal5 also carries signals, so its straps
+are limited to the macro rows and to what the drop analysis asks for.
+
+The static drop on each rail must stay within 3% of the supply. In a
+hierarchy the limit is shared between the levels, since their drops add.
+This block is flat, so the full 3% belongs to this level, measured from
+its TopMetal1 pins, unless the chip assigns it less. The integration notes
+give the share.
+
+The strap width and pitch are derived from the workload power. The
+switching activity of the sustained workload run gives the current, and
+the static drop analysis of the grid sets the width and pitch that keep
+the drop within the limit. The first power analysis gives the figures.
+
+8 Test
+======
+
+The block has full scan with ``sg13g2_sdfrbpq`` flops, stitched after
+synthesis into the 16 chains listed in the following table.
+
+==========  ===========  ===========================================
+Chains      Domain       Contents
+==========  ===========  ===========================================
+0 to 14     ``clk``      every ``clk`` flop, balanced in length
+15          ``reg_clk``  every ``reg_clk`` flop
+==========  ===========  ===========================================
+
+No chain crosses a clock domain. No chain ends on the first stage of a
+synchronizer, because the wire to a ``scan_out`` pin would load the stage
+that most needs to settle quickly. In ``test_mode`` the reset
+synchronizers are bypassed, so the resets come straight from the pins. The
+clock gates are opened by ``scan_en``. The SRAMs are not tested through
+scan.
+
+A scan shift simulation of the netlist, one of the project's own checks,
+flushes a pattern through every chain and compares it at ``scan_out``.
+
+9 Timing
+========
+
+9.1 Corners and modes
+---------------------
+
+Every path is closed at the corners listed in the following table, with
+5% OCV on cells and nets, early and late. The setup uncertainty is 0.21 ns
+and the hold uncertainty 0.05 ns at both corners.
+
+==========================  ============  =================================
+Corner                      Checks        Libraries
+==========================  ============  =================================
+slow, 1.08 V, 125 C         setup, hold   ``slow_1p08V_125C``
+fast, 1.32 V, -40 C         hold          ``fast_1p32V_m40C`` (cells),
+                                          ``fast_1p32V_m55C`` (macros)
+==========================  ============  =================================
+
+The two modes are listed in the following table. The clocks are
+asynchronous to each other in both.
+
+==============  ============  ============  ===========  ===============
+Mode            ``clk``       ``reg_clk``   ``scan_en``  ``test_mode``
+==============  ============  ============  ===========  ===============
+``func``        7.1428 ns     40 ns         0            0
+``scan_shift``  40 ns         40 ns         1            1
+==============  ============  ============  ===========  ===============
+
+9.2 Port budgets
+----------------
+
+The port budgets in ``func`` are listed in the following table. Every
+minimum delay is 0 ns. The budgets count from the mean clock arrival at
+the block's registers, so the clock tree's insertion delay is not charged
+to the ports.
+
+========================================================  ===========  ==========  ===========
+Ports                                                     Clock        Input       Output
+========================================================  ===========  ==========  ===========
+``ddc_data``, ``ddc_valid``                               ``clk``      3.2 ns
+``out_data``, ``out_port``, ``out_slot``, ``out_frame``,  ``clk``                  3.6 ns
+``out_valid``
+``dl_in``                                                 ``clk``      2.9 ns
+``dl_out``                                                ``clk``                  2.9 ns
+``hop_strobe``                                            ``clk``      3.9 ns
+``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``      ``reg_clk``  16 ns
+``reg_ack``, ``reg_rdata``                                ``reg_clk``              16 ns
+========================================================  ===========  ==========  ===========
+
+In ``scan_shift`` the functional ports keep these delays. ``scan_in`` and
+``scan_out`` have an input and an output delay of 16 ns on the clock of
+their chain (40% of the shift period, as for the register port).
+
+Every input is sampled by a register with no logic ahead of it, and every
+output is driven by a register. Long paths are cut in the RTL until the
+placed timing, with scan flops, clock gates, OCV and uncertainty in, is
+within 5% of the period (0.36 ns).
+
+9.3 Exceptions
+--------------
+
+No multicycle path is used. The only timing exceptions are listed with
+their reasons in the following table.
+
+================================  ==================================================  =============================================
+Paths                             Constraint                                          Reason
+================================  ==================================================  =============================================
+``rst_n`` and ``reg_rst_n``       false path from the pin                             asserted asynchronously and released through
+to their reset synchronizers                                                          ``reset_sync``, whose outputs are timed for
+                                                                                      recovery and removal
+``reg_clk`` to ``clk`` and        ``set_max_delay 7.1428 -ignore_clock_latency``      held address, data and the request and
+``clk`` to ``reg_clk``            and a false path for hold                           acknowledge levels cross on two-stage
+                                                                                      synchronizers, and one ``clk`` period is
+                                                                                      shorter than the second stage's delay, so
+                                                                                      held data settles before the level is seen
+================================  ==================================================  =============================================
+
+The clock-domain crossing check of sign-off confirms that these are the
+only crossings. The block is closed flat as one level, so there is no
+hierarchy to time flat.
+
+10 Late changes designed in
+===========================
+
+Two functional changes follow netlist freeze as ECOs on the routed
+database. The clock tree, macros, pins and power grid stay frozen. The
+changes and the points designed in for them are listed in the following
+table.
+
+=============  ==========================================  ============  ==================================================
+ECO            Change                                      Size (est.)   Designed in
+=============  ==========================================  ============  ==================================================
+rounding       output gain stage from truncation to        about 100     format stage keeps at least 2.5 ns setup slack,
+               round-half-even with symmetric saturation   gates         guard and sticky bits kept
+hop guard      every output slot muted for one frame       about 40      ``CONTROL`` bit 1 reserved, boundary and mute
+               after each hop boundary, when a new         gates and     points registered in the switch
+               control bit is set                          three flops
+=============  ==========================================  ============  ==================================================
+
+In the base design the format stage holds only the truncation and
+saturation between the product register and the output register. It keeps
+at least 2.5 ns of setup slack at the slow corner, room for the
+round-half-even increment and the symmetric saturation. Rounding needs the
+bits that truncation drops, so the guard bit (product bit 13) and the
+sticky bit (the OR of product bits 12 to 0) of I and Q are registered in
+the product stage with a keep attribute. A netlist check after synthesis
+confirms them before freeze.
+
+``CONTROL`` bit 1 stays reserved and reads zero in the base design. The
+hop boundary and the mute point are registered signals in the switch
+strip, so the hop guard gates one registered enable.
+
+Spare gates (NAND2, NOR2, INV, MUX2, XOR2 and AO21) are placed in groups in
+the switch strip and the control corner after global placement, with their
+inputs tied. The clock leaves there keep a fanout of six or less, and the
+placement density there stays below 55%. Each ECO must meet the limits in
+the following table.
+
+=================================================  =====================================
+Rule                                               Limit
+=================================================  =====================================
+cells added                                        at most 250
+placed cells moved                                 at most 1% (about 310 at 31,000 cells)
+new flops                                          join existing clock leaves and scan chains
+proof                                              equivalent to the ECO's changed RTL
+=================================================  =====================================
