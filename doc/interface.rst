@@ -251,15 +251,15 @@ The active map after ``rst_n`` is map 0.
 The registers are byte addressed with 32-bit words. An address that is not
 listed reads zero and ignores writes. Every access is acknowledged.
 
-===============  ===========  ======  =======================================================
-Address          Name         Access  Contents
-===============  ===========  ======  =======================================================
-0x0000           ``ID``       RO      0x4843_4246
-0x0004           ``CONTROL``  RW      bit 0 ``HOP_ENABLE`` (reset 1); bit 1 reserved, reads 0
-0x0008           ``NEXT_MAP`` RW      bits 1:0, the map that the next hop selects (reset 0)
-0x000C           ``STATUS``   RO/W1C  see 6.2
-0x1000-0x1FFC    ``MAP``      RW      map ``m`` slot ``s`` at 0x1000 + 0x400·m + 4·s, bits 20:0
-===============  ===========  ======  =======================================================
+=============  ============  ======  =========================================================
+Address        Name          Access  Contents
+=============  ============  ======  =========================================================
+0x0000         ``ID``        RO      0x4843_4246
+0x0004         ``CONTROL``   RW      bit 0 ``HOP_ENABLE`` (reset 1), bit 1 reserved (reads 0)
+0x0008         ``NEXT_MAP``  RW      bits 1:0, the map that the next hop selects (reset 0)
+0x000C         ``STATUS``    RO/W1C  see 6.2
+0x1000-0x1FFC  ``MAP``       RW      map ``m`` slot ``s`` at 0x1000 + 0x400·m + 4·s, bits 20:0
+=============  ============  ======  =========================================================
 
 Bits that are not listed read zero. A write to bits 31:21 of a map entry is
 ignored.

@@ -123,19 +123,18 @@ rotation by ``w``. The coefficient rotator hands bank ``b`` the coefficient
 192 bits of tap data. A pointer that counted up would give a reflection,
 which no rotator can serve.
 
-The write pointer and the banks of three taps in the first frames at
-``TAPS`` = 8 are given in the following table.
+The written bank ``w`` and the banks that hold three of the taps in the
+first frames at ``TAPS`` = 8 are given in the following table.
 
-=======  ==========  =============  =============  =============
-Frame    Written     Bank of        Bank of        Bank of
-``f``    bank ``w``  tap 0          tap 1          tap 7
-=======  ==========  =============  =============  =============
-0        0           0              1              7
-1        7           7              0              6
-2        6           6              7              5
-8        0           0              1              7
-9        7           7              0              6
-=======  ==========  =============  =============  =============
+===========  ================  =========  =========  =========
+Frame ``f``  Written bank      Tap 0      Tap 1      Tap 7
+===========  ================  =========  =========  =========
+0            0                 0          1          7
+1            7                 7          0          6
+2            6                 6          7          5
+8            0                 0          1          7
+9            7                 7          0          6
+===========  ================  =========  =========  =========
 
 A single-port macro does not return the word it writes, so the written
 bank's read data is not used. Tap 0 is the new sample, taken from the
@@ -188,18 +187,18 @@ next write of the same page    ``W + 1024``      frame after next
 
 The page address is taken from the map capture register with only the
 page's address select between them, and the read-page select is pipelined
-with the address. The page word is multiplied by the gain in a product
-register, passes the format stage (truncation and saturation to 13 bits)
-and is held in the output register.
+with the address. The product of the page word and the gain is held in
+the product register, passes the format stage (truncation and saturation
+to 13 bits) and is held again in the output register.
 
 4.5 Map boundary
 ----------------
 
 The map read of slot 0 (``W + 511``) is the map boundary. The active map
 changes there, and ``out_frame``, the write-drop test and the hop-guard
-point are delayed copies of that one register, so they cannot disagree
+point are all derived from that one register, so they cannot disagree
 about which frame a hop belongs to. The hop rule of the interface document
-(section 5.3, with ``H`` = 10) follows from this boundary.
+(section 5.3) follows from this boundary.
 
 The switch reads the active map in the first cycle of each slot. The
 register port reads any map in the second cycle and writes an idle map in
@@ -251,7 +250,7 @@ macros, 14 of 416.64 um by 118.78 um           692,839 um2          abstract
 sum                                            1,562,839 um2        estimate
 core area at 46% utilization                   3.40 mm2             estimate
 core height, sqrt(area / 1.5)                  1,505 um             estimate
-core width, 1.5 times the height               2,260 um             estimate
+core width, 1.5 times the height, rounded      2,260 um             estimate
 =============================================  ===================  ===========
 
 At ``TAPS`` = 10 the block has 16 macros (791,816 um2) and a core about 8%
@@ -277,7 +276,7 @@ crossing channel    ``downlink_pipe``, ``dl_in`` and            about 220 um wid
 switch column       pages 0 and 1, maps 0 and 1, maps 2 and 3   x 1,843 to 2,260, upper two thirds
 switch strip        page and map logic, gain and format         x 1,740 to 1,823, full height
                     stage, spare gates
-control corner      register port, control registers, hop       south-east, below the switch column
+control corner      register port, control registers, hop       x 1,823 to 2,260, below the switch column
                     control, south pins
 ==================  ==========================================  ==========================================
 
@@ -378,8 +377,8 @@ the registers around them. The read access takes 5.1 to 5.4 ns of the
 7.14 ns period at the slow corner. This leaves about 1.7 ns for the setup
 uncertainty (0.21 ns), 5% OCV on the access (about 0.27 ns), the capture
 register's setup and the clock skew, and the early clock adds its offset
-to that margin. The address and write data then reach the macro later in
-its cycle, which their several nanoseconds of setup slack allow.
+to that margin. The address and write data lose the same offset of setup
+time, which their several nanoseconds of slack allow.
 
 The early clock also eases hold on the macro inputs. At realistic slews
 the address and data inputs need about 1.1 ns of hold at the slow corner
@@ -411,7 +410,7 @@ grid. The Metal5 straps join the macro pins ``VDD!`` and ``VDDARRAY!`` to
 are limited to the macro rows and to what the drop analysis asks for.
 
 The static drop on each rail must stay within 3% of the supply. In a
-hierarchy the limit is shared between the levels, since their drops add.
+hierarchy the limit is divided between the levels, since their drops add.
 This block is flat, so the full 3% belongs to this level, measured from
 its TopMetal1 pins, unless the chip assigns it less. The integration notes
 give the share.
@@ -480,18 +479,17 @@ minimum delay is 0 ns. The budgets count from the mean clock arrival at
 the block's registers, so the clock tree's insertion delay is not charged
 to the ports.
 
-========================================================  ===========  ==========  ===========
-Ports                                                     Clock        Input       Output
-========================================================  ===========  ==========  ===========
-``ddc_data``, ``ddc_valid``                               ``clk``      3.2 ns
-``out_data``, ``out_port``, ``out_slot``, ``out_frame``,  ``clk``                  3.6 ns
-``out_valid``
-``dl_in``                                                 ``clk``      2.9 ns
-``dl_out``                                                ``clk``                  2.9 ns
-``hop_strobe``                                            ``clk``      3.9 ns
-``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``      ``reg_clk``  16 ns
-``reg_ack``, ``reg_rdata``                                ``reg_clk``              16 ns
-========================================================  ===========  ==========  ===========
+======================================================================  ===========  ========  ========
+Ports                                                                   Clock        Input     Output
+======================================================================  ===========  ========  ========
+``ddc_data``, ``ddc_valid``                                             ``clk``      3.2 ns
+``out_data``, ``out_port``, ``out_slot``, ``out_frame``, ``out_valid``  ``clk``                3.6 ns
+``dl_in``                                                               ``clk``      2.9 ns
+``dl_out``                                                              ``clk``                2.9 ns
+``hop_strobe``                                                          ``clk``      3.9 ns
+``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``                    ``reg_clk``  16 ns
+``reg_ack``, ``reg_rdata``                                              ``reg_clk``            16 ns
+======================================================================  ===========  ========  ========
 
 In ``scan_shift`` the functional ports keep these delays. ``scan_in`` and
 ``scan_out`` have an input and an output delay of 16 ns on the clock of
@@ -508,18 +506,19 @@ within 5% of the period (0.36 ns).
 No multicycle path is used. The only timing exceptions are listed with
 their reasons in the following table.
 
-================================  ==================================================  =============================================
-Paths                             Constraint                                          Reason
-================================  ==================================================  =============================================
-``rst_n`` and ``reg_rst_n``       false path from the pin                             asserted asynchronously and released through
-to their reset synchronizers                                                          ``reset_sync``, whose outputs are timed for
-                                                                                      recovery and removal
-``reg_clk`` to ``clk`` and        ``set_max_delay 7.1428 -ignore_clock_latency``      held address, data and the request and
-``clk`` to ``reg_clk``            and a false path for hold                           acknowledge levels cross on two-stage
-                                                                                      synchronizers, and one ``clk`` period is
-                                                                                      shorter than the second stage's delay, so
-                                                                                      held data settles before the level is seen
-================================  ==================================================  =============================================
+==================================  ==================================================  =============================================
+Paths                               Constraint                                          Reason
+==================================  ==================================================  =============================================
+from ``rst_n`` and ``reg_rst_n``    false path                                          asserted asynchronously and released through
+                                                                                        ``reset_sync``, whose outputs are timed for
+                                                                                        recovery and removal in their own domain
+between ``clk`` and ``reg_clk``     ``set_max_delay 7.1428 -ignore_clock_latency``,     only the request and acknowledge levels cross
+                                    false path for hold                                 on two-stage synchronizers, and the held
+                                                                                        address and data are stable meanwhile. One
+                                                                                        ``clk`` period is no longer than the
+                                                                                        receiving side's second stage adds, so held
+                                                                                        data settles before its level is seen
+==================================  ==================================================  =============================================
 
 The clock-domain crossing check of sign-off confirms that these are the
 only crossings. The block is closed flat as one level, so there is no
@@ -554,7 +553,7 @@ confirms them before freeze.
 
 ``CONTROL`` bit 1 stays reserved and reads zero in the base design. The
 hop boundary and the mute point are registered signals in the switch
-strip, so the hop guard gates one registered enable.
+strip, where the ECO's gates and flops will be placed.
 
 Spare gates (NAND2, NOR2, INV, MUX2, XOR2 and AO21) are placed in groups in
 the switch strip and the control corner after global placement, with their

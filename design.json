@@ -1,0 +1,26 @@
+{
+  "top": "hymettus_cbf",
+  "files": ["rtl/*.sv"],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.1428, "target_ns": 7.1428},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "hymettus_cbf_tb",
+    "files": ["tb/hymettus_cbf_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/*"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hymettus_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/hymettus_cbf_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_output", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

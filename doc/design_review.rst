@@ -1,0 +1,193 @@
+.. ===========================================================================
+.. design_review.rst : review result of the implementation plan
+.. ===========================================================================
+
+=====================================
+Hymettus-CBF design review
+=====================================
+
+1 Method
+========
+
+The implementation plan and the requirements, and nothing else, were given
+to readers who had no part in the plan. Each finding below was worked
+through the plan as a concrete case, and the plan was fixed before design
+work began.
+
+A finding is serious when it gives a wrong output, a hang or a layout that
+cannot close, moderate when it breaks a timing figure or a stated
+constant, and minor when it gives a false flag. Bench runs are named by
+their test plusarg (``test=NAME``) and are run with several seeds.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 33 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Stale tap 0. A single-port macro does not return the word it
+       writes, so the capture register of the bank being written holds
+       that bank's previous read (port 7, branch 31 of an older frame).
+       Every output of the frame used it as tap 0.
+     - serious
+     - The written bank's read data is not used. Tap 0 is the new sample,
+       taken from the sequencer's output register.
+     - ``test=impulse``, an impulse on one port checked against the model
+       sample by sample.
+   * - 2
+     - Bank-to-tap map a reflection. With an up-counting write pointer
+       (``w = f mod TAPS``) bank ``b`` holds tap ``(w - b) mod TAPS``. At
+       ``w`` = 1 bank 1 needs h0 and bank 0 needs h1, which no rotation
+       gives for any ``TAPS`` from 6 to 10.
+     - serious
+     - The write pointer counts down, ``w = (-f) mod TAPS``, so bank ``b``
+       holds tap ``(b - w) mod TAPS`` and the coefficient rotator by ``w``
+       is exact (specification, section 4.2).
+     - ``test=impulse`` over at least ``TAPS`` + 1 frames, so that every
+       bank is written, and ``test=workload``, both against the model.
+   * - 3
+     - Page read window. The frame after next writes the same page from
+       ``W + 1024``. A map with slot 0 from ``{7, 31}`` needs its first read
+       at ``W + 511`` or later, and one with slot 255 from ``{0, 0}`` needs
+       its last read at ``W + 1023`` or earlier, so the first read must
+       fall in ``W + 511`` to ``W + 513``. Map read, capture, page swap and
+       page read put it at ``W + 518`` or later.
+     - serious
+     - Map read of slot ``s`` at ``W + 511 + 2s`` and page read at
+       ``W + 513 + 2s``, addressed from the map capture register with only
+       the page's address select between them. The read-page select is
+       pipelined with the address.
+     - ``test=window``, both maps in a steady stream against the model.
+   * - 4
+     - Late hop. The map reads of slots 0 to 2 fall before ``out_frame``.
+       With the map boundary at ``out_frame`` they used the old map, and
+       the first frame after a hop mixed two hop states.
+     - moderate
+     - The map boundary is the map read of slot 0. The map change,
+       ``out_frame``, the write-drop test and the hop-guard point are
+       derived from that one register.
+     - ``test=hops``, every slot of the frames before and after each hop
+       against the model, with a strobe in each cycle around the boundary.
+   * - 5
+     - Latency not fixed from the port. Lane 0 was served in round cycle 0,
+       and the round's phase followed the reset release. A lane 0 sample
+       valid in round cycle 14 waited 2 cycles and one valid in cycle 0
+       waited 16.
+     - moderate
+     - The first round starts ``D`` cycles after the first ``ddc_valid[0]``
+       after reset. The lanes must keep fixed phases, and an underflow or
+       overflow does not move the schedule (interface, section 3).
+     - ``test=lanes`` with different lane phases and reset release times,
+       and ``test=workload``. ``FIGURE latency_cycles`` must be the same in
+       every run (latency spread goal 0).
+   * - 6
+     - Register-port handshake after one reset. With toggle crossings,
+       ``rst_n`` alone cleared the acknowledge toggle after a write's
+       request toggle had flipped. The ``reg_clk`` side saw equal toggles
+       and raised ``reg_ack`` during the reset, and the write was never
+       performed. Idle, the same reset made the ``clk`` side repeat the
+       last access.
+     - serious
+     - The toggles are replaced by request and acknowledge levels, each
+       crossing on a two-stage synchronizer. ``reg_ack`` never rises while
+       either domain is in reset (interface, section 8.2).
+     - ``test=resets``, each reset alone in every cycle of a transfer, both
+       together, and an access in the first cycle after each reset ends.
+   * - 7
+     - Overflow on clipped input. A clipped full-scale complex square wave
+       at the centre of subchannel 1 has a fundamental 1.27 times a tone's
+       and reaches about 41,800 in a 16-bit path scaled for a tone
+       (limit 32,767). An adversarial full-scale sequence reaches about
+       58,000.
+     - serious
+     - The filter output and every FFT rotation saturate. The coefficient
+       sums and the halving in every butterfly are set for the worst case
+       (interface, sections 4.1 and 4.2).
+     - ``test=saturation``, both sequences against the model, which
+       saturates the same way.
+   * - 8
+     - Flags after reset. Lanes that deliver at round cycle 5 had no sample
+       at the slots of lanes 0 to 2 (round cycles 0, 2 and 4) after every
+       reset, so clean inputs set sticky underflow flags.
+     - minor
+     - Each lane's flags are armed by its first sample after reset. A slot
+       before that takes zero and sets no flag.
+     - ``test=lanes`` and ``test=resets``, ``STATUS`` read after each reset
+       with clean inputs, no flag expected.
+   * - 9
+     - Switch column too narrow. The column was 420 um wide for 416.64 um
+       macros, which left 3.4 um for a 20 um halo. Its logic (about
+       52,700 um2) needed 114% density in the rows left, against the 55%
+       kept for the late changes. The tap block needed 853 um, not 845 um.
+     - serious
+     - Macros flush with the east edge, a switch strip at x 1,740 to
+       1,823 um, the tap block widened to 853 um, and FFT cells allowed
+       under the crossing bus (specification, section 5).
+     - Placement density map of the switch strip, and the floorplan check.
+   * - 10
+     - SRAM input hold. At realistic slews ``A_ADDR`` and ``A_DIN`` need
+       about 1.1 ns of hold at the slow corner and 0.45 ns at the fast
+       corner. A short path with a 0.5 ns early macro clock missed hold by
+       about 0.38 ns (slow) and 0.13 ns (fast).
+     - moderate
+     - The early offset is set from the read and hold slacks within 0.5 to
+       1.0 ns. Delay cells are budgeted for the remaining short inputs (up
+       to about 500), with room beside the capture registers.
+     - Hold at the slow and fast corners after the clock tree, in the run
+       record.
+   * - 11
+     - ``TAPS`` other than 8. ``TAPS`` = 10 gives 16 macros, a core about
+       8% larger, a bank row without a partner, and macro names that no
+       longer hold.
+     - moderate
+     - The macro count is ``TAPS`` + 6, the banks are ``tap_bank_0`` to
+       ``tap_bank_<TAPS-1>``, an odd row gets a channel of its own facing
+       the MAC, and the outline is computed once ``TAPS`` is chosen.
+     - First synthesis run record, with the cell count for each ``TAPS``
+       tried, and the floorplan check at the chosen ``TAPS``.
+   * - 12
+     - Register port deadlock when ``reg_req`` is high as a reset ends. A
+       four-phase host that sees no acknowledge keeps ``reg_req`` high
+       through a reset. A port that waits for ``reg_req`` low after reset
+       then waits forever, and so does the host.
+     - serious
+     - Level handshake, each domain's side reset only by its own reset.
+       After a ``clk`` reset a pending request is performed once the map
+       clear ends, a write possibly twice. After ``reg_rst_n`` a high
+       ``reg_req`` is taken as new once the ``clk`` side's acknowledge is
+       low (interface, section 8.2).
+     - ``test=resets``, with ``reg_req`` held high through each reset, alone
+       and together.
+   * - 13
+     - Synthesis removes the low product bits. The base format stage
+       truncates, so the product bits below bit 14 drive nothing and are
+       removed. The rounding ECO needs the guard and sticky bits of I and
+       Q, and rebuilding them on the routed database would exceed an ECO's
+       250 cells.
+     - serious
+     - The guard bit and the sticky bit of I and Q are registered in the
+       product stage with a keep attribute, and their presence in the
+       netlist is checked before freeze (specification, section 10).
+     - Netlist check after synthesis.
+   * - 14
+     - Cross-domain reset of the handshake. ``reg_rst_n`` also cleared the
+       ``clk``-domain handshake flags, asynchronously to ``clk``. A reset
+       that came while the ``clk`` side performed a register or map write
+       could corrupt the live register or map entry.
+     - serious
+     - No reset of one domain touches the other domain's flops. The
+       crossing is by request and acknowledge levels through two-stage
+       synchronizers, and an access begun in ``clk`` completes, so an entry
+       holds either its old or its new value.
+     - ``test=resets`` (``reg_rst_n`` in every cycle of a transfer), and the
+       clock-domain crossing check of sign-off.
