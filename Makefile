@@ -1,0 +1,136 @@
+# ===========================================================================
+# Makefile : Hymettus-CBF implementation flow
+# ===========================================================================
+
+DESIGN      := hymettus_cbf
+NUM_THREADS ?= 8
+TAPS        ?= $(shell sed -n 's/.*parameter[^=]*\<TAPS *= *\([0-9][0-9]*\).*/\1/p' rtl/$(DESIGN).sv | head -n 1)
+BUILD_DIR   ?= build/$(DESIGN)
+
+include flow/settings.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+STAMPS   := $(BUILD_DIR)/stamps
+LOGS     := $(BUILD_DIR)/logs
+OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
+
+.PHONY: help synth units floorplan scan pdn place ci-flow check-floorplan clean-flow FORCE
+
+help:
+	@echo "make synth | units | floorplan | scan | pdn | place | ci-flow | check-floorplan | clean-flow"
+	@echo "NUM_THREADS=$(NUM_THREADS) TAPS=$(TAPS) BUILD_DIR=$(BUILD_DIR)"
+
+# ---------------------------------------------------------------------------
+# Stage mechanics
+# ---------------------------------------------------------------------------
+
+# A stage's stamp holds a hash of its inputs' content and its settings. It is
+# rewritten only when that hash changes, so a stage reruns when what it reads
+# changes, whatever the files' dates.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each tool run is logged, and the log's tail is shown when it fails.
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(LOGS)/$(1).time $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_INPUTS := flow/synth.tcl $(RTL_FILES) $(wildcard $(RTL_INCLUDE)/*.svh)
+SYNTH_VALUES := $(TAPS) $(DONT_USE_CELLS) $(CLK_PERIOD) $(SLOW_LIB) $(SRAM_SLOW_LIB) $(RTL_FILES)
+
+synth: $(BUILD_DIR)/1_synth.v
+
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
+	@test -n "$(TAPS)" || { echo "TAPS not found in rtl/$(DESIGN).sv"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run,1_synth,yosys -c flow/synth.tcl)
+
+# Hierarchical run, for the cell count of each unit
+units: $(BUILD_DIR)/reports/synth_units.txt
+
+$(BUILD_DIR)/reports/synth_units.txt: $(STAMPS)/synth.sha
+	$(call run,1_units,env SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan and power grid
+# ---------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/1_synth.v
+FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL) \
+  $(CAPTURE_ROWS) $(SWITCH_STRIP) $(CROSSING_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+  $(TAPS) $(DONT_USE_CELLS)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(STAMPS)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_VALUES))
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+SCAN_INPUTS := flow/scan.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/2_floorplan.odb
+
+scan: $(BUILD_DIR)/3_scan.odb
+
+$(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
+	$(call stamp,$(SCAN_INPUTS),$(SDC_FILE) $(SCAN_CHAINS))
+
+$(BUILD_DIR)/3_scan.odb: $(STAMPS)/scan.sha
+	$(call run,3_scan,$(OPENROAD) flow/scan.tcl)
+
+PDN_INPUTS := flow/pdn.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/3_scan.odb
+
+pdn: $(BUILD_DIR)/4_pdn.odb
+
+$(STAMPS)/pdn.sha: $(PDN_INPUTS) FORCE
+	$(call stamp,$(PDN_INPUTS),$(SDC_FILE))
+
+$(BUILD_DIR)/4_pdn.odb: $(STAMPS)/pdn.sha
+	$(call run,4_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_INPUTS := flow/place.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/4_pdn.odb
+PLACE_VALUES := $(SDC_FILE) $(PLACE_DENSITY) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+place: $(BUILD_DIR)/5_place.odb
+
+$(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS),$(PLACE_VALUES))
+
+$(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
+	$(call run,5_place,$(OPENROAD) flow/place.tcl)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Each stage stops on its own checks: an SDC name that matches nothing
+# (every OpenROAD stage), an illegal macro (floorplan), an open supply pin
+# (pdn) and an endpoint without timing (place). The floorplan check follows.
+ci-flow: place check-floorplan
+
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	@grep -E "^(PASS|FAIL|SKIP) " $(LOGS)/check_floorplan.log
+
+clean-flow:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,68 @@
+# ===========================================================================
+# settings.mk : kit files and flow settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM          := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF      := $(SRAM_DIR)/lef/$(SRAM).lef
+SLOW_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# The platform's list. The RTL instantiates its clock gate itself, so the
+# tools never pick one.
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDE  := rtl
+CLK_PERIOD   := 7.1428
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+SDC_FILE     := constraints/$(DESIGN)_func.sdc
+SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+CORE_UTILIZATION := 0.46
+CORE_ASPECT      := 1.5
+MACRO_HALO       := 20
+MACRO_CHANNEL    := 80
+CAPTURE_ROWS     := 3
+SWITCH_STRIP     := 83
+CROSSING_WIDTH   := 220
+
+MIN_ROUTING_LAYER := Metal2
+MAX_ROUTING_LAYER := Metal5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+SCAN_CHAINS  := 16
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_DENSITY := 0.60
+
+export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
+  SLOW_LIB SRAM_SLOW_LIB DONT_USE_CELLS RTL_FILES RTL_INCLUDE CLK_PERIOD SDC_FILE \
+  CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
+  CROSSING_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
