@@ -338,24 +338,35 @@ synchronizer in its own domain. The two domains meet only through the
 request and acknowledge levels, each crossing on a two-stage synchronizer,
 so either reset may come at any time without the other.
 
+The outcome of each reset against the register port is given in the
+following table.
+
 ================================  ===========================================================
 Event                             Outcome
 ================================  ===========================================================
 ``rst_n`` alone, idle             registers, flags, maps and the switch restart; the map clear runs
 ``rst_n`` alone, request pending  the access is performed after the clear ends and is acknowledged;
                                   a write that was already performed may be performed a second time
+``rst_n`` alone, just performed   an access performed in ``clk`` shortly before ``rst_n`` falls may
+                                  still be acknowledged up to three ``reg_clk`` cycles after it falls;
+                                  the reset then undoes its effect
 ``reg_rst_n`` alone, idle         ``reg_ack`` low; ``clk`` domain state unchanged
 ``reg_rst_n`` alone, in flight    ``reg_ack`` low, the request is abandoned; an access already begun in
                                   ``clk`` completes, so a register or map entry holds either its old or
-                                  its new value
+                                  its new value; with ``reg_req`` still high it is taken again as new
+                                  and may be performed a second time
 both together                     as ``rst_n`` alone, with no request pending
 ================================  ===========================================================
 
-``reg_ack`` never rises while either domain is in reset. After
-``reg_rst_n`` is released, a high ``reg_req`` is taken as a new request
-once the ``clk`` side has dropped the acknowledge of any abandoned access.
-A host that keeps ``reg_req`` high through either reset is therefore
-always acknowledged in the end.
+``reg_ack`` does not rise for an access that has not been performed, and
+an access is never performed while the ``clk`` domain is in reset. The
+``reg_clk`` side learns of ``rst_n`` only through the acknowledge level and
+its two-stage synchronizer, so an acknowledge already on its way when
+``rst_n`` falls can still arrive, as the table states. ``reg_ack`` stays
+low while ``reg_rst_n`` is low. After ``reg_rst_n`` is released, a high
+``reg_req`` is taken as a new request once the ``clk`` side has dropped the
+acknowledge of any abandoned access. A host that keeps ``reg_req`` high
+through either reset is therefore always acknowledged in the end.
 
 8.3 Minimum reset lengths
 -------------------------

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# run_ci.sh : runs the landing checks and counts the results
+# ===========================================================================
+
+set -uo pipefail
+threads="${NUM_THREADS:-8}"
+config=signoff/hymettus_cbf.toml
+logs=build/ci
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# Reference model
+step model python3 model/test_model.py
+
+# Function group of the sign-off: lock, design, bench and mutants on the RTL
+step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+
+# Flow through placement, with its own checks on constraints, macros and supplies
+step flow make ci-flow NUM_THREADS="$threads"
+
+# Constraints and taps on the placed database
+step early signoff run "$config" --early build/hymettus_cbf/placed.odb -j "$threads" --out build/signoff/ci-early
+
+# Floorplan and scan targets
+step floorplan make check-floorplan NUM_THREADS="$threads"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
