@@ -107,10 +107,17 @@ the lane is armed. A lane is armed by its first sample after ``rst_n`` is
 released, so a lane whose first sample comes after its first slots sets no
 flag for them. A slot of a lane that is not yet armed takes zero.
 
-A lost sample or a zero slot does not move the schedule. After an
-underflow the lane's later samples keep their rounds. After an overflow
-the lost sample is the newest one, and the queue keeps its two older
-samples.
+A lost sample or a zero slot does not move the schedule. The queue keeps
+its samples in order, so the effect of an underflow on a lane's later
+samples depends on its phase. A lane that delivers each sample within the
+16 cycles before its slot holds at most one sample at the slot, and its
+later samples keep their rounds after an underflow. A lane with an earlier
+phase runs with two samples queued, and a missing sample then moves its
+later samples one round earlier. After an overflow the lost sample is the
+newest one, and the queue keeps its two older samples.
+
+Samples are taken from the fourth cycle after ``rst_n`` rises. A sample in
+an earlier cycle may be lost.
 
 4 Signal processing
 ===================
@@ -277,7 +284,7 @@ Bits    Field               Access  Meaning
 7:0     ``UNDERFLOW``       W1C     lane ``l`` had an empty queue at its slot
 15:8    ``OVERFLOW``        W1C     lane ``l`` lost a sample to a full queue
 16      ``WRITE_DROP``      W1C     a map write was dropped because its map was active
-17      ``CLEAR_BUSY``      RO      the map clear after ``rst_n`` is running
+17      reserved            RO      reads 0
 19:18   ``ACTIVE_MAP``      RO      the map in use for the current frame
 20      ``HOP_PENDING``     RO      a hop strobe waits for its boundary
 ======  ==================  ======  ==============================================
@@ -297,8 +304,8 @@ outcome. A read of the active map returns the entry that the switch uses in
 that frame.
 
 After ``rst_n`` is released, the block clears every entry of all four maps
-(all zero: enable low) in 256 cycles. ``CLEAR_BUSY`` is set meanwhile, and
-no register access is performed until the clear ends.
+(all zero: enable low) in 256 cycles. No register access is performed
+until the clear ends, so an access that arrives meanwhile waits for it.
 
 7 Constants of the implementation
 =================================
@@ -308,8 +315,8 @@ The constants below are fixed by the RTL and measured by the testbench.
 =============  =======  =====================================================
 Name           Value    Meaning
 =============  =======  =====================================================
-``D``          TBD      cycle of round 0's lane 0 slot after the first sample
-``LATENCY``    TBD      cycles from a frame's first lane 0 sample to its slot 0
+``D``          14       cycle of round 0's lane 0 slot after the first sample
+``LATENCY``    1057     cycles from a frame's first lane 0 sample to its slot 0
 ``H``          10       hop strobe to ``out_frame`` of the first frame it applies to
 =============  =======  =====================================================
 

@@ -16,7 +16,6 @@ module control_registers (
   input  logic [7:0]  underflow_set,
   input  logic [7:0]  overflow_set,
   input  logic        write_drop,
-  input  logic        clear_busy,
   input  logic [1:0]  active_map,
   input  logic        hop_pending,
   output logic        hop_enable,
@@ -99,7 +98,7 @@ module control_registers (
   logic [31:0] status;
   logic [31:0] register_value;
 
-  assign status = {11'd0, hop_pending, active_map, clear_busy, write_dropped, overflow, underflow};
+  assign status = {11'd0, hop_pending, active_map, 1'b0, write_dropped, overflow, underflow};
 
   always_comb begin
     register_value = '0;

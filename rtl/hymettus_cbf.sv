@@ -286,7 +286,6 @@ module hymettus_cbf #(
     .underflow_set  (underflow_set),
     .overflow_set   (overflow_set),
     .write_drop     (write_drop),
-    .clear_busy     (clear_busy),
     .active_map     (active_map),
     .hop_pending    (hop_pending),
     .hop_enable     (hop_enable),

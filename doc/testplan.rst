@@ -1,0 +1,85 @@
+Testbench
+=========
+
+The top-level testbench ``tb/hymettus_cbf_tb.sv`` drives ``hymettus_cbf``
+through its ports only and checks every routed output slot against an
+expected value. The expected value is the switch stage of interface
+section 4.3 applied to the channelized frames ``X[f][p][c]`` of the
+reference model. ``tests/make_cases.py`` writes those frames, together with
+the input samples and the routing maps, into ``tests/cases/`` for the
+``TAPS`` value of ``rtl/hymettus_cbf.sv``. The bench keeps its own record
+of the map contents, ``NEXT_MAP``, ``CONTROL`` and the hop strobes. From
+that record it derives the map of each output frame with the boundary rule
+of section 5.3. Before a run starts, the bench checks its own switch stage
+against the model's routed output of one map.
+
+Each run measures ``LATENCY`` on frame 0 after every ``rst_n`` and prints
+``FIGURE latency_cycles``. Every later frame must keep
+``E_f = E_0 + 512 f``, and a second measurement in the same run must give
+the same value. The limit is 1,200 cycles. Two checks run in every run:
+``dl_out`` against ``dl_in`` of two cycles earlier, and the register
+handshake rules of section 8. Under the handshake rules, ``reg_ack`` never
+rises without a request and is never high while ``reg_rst_n`` is low. It
+rises during ``rst_n`` only within three ``reg_clk`` cycles of its fall, and
+``reg_rdata`` holds while ``reg_ack`` is high. ``out_valid``, ``out_frame``
+and ``reg_ack`` are never unknown once reset has acted. That check only has
+force in a four-state simulator.
+
+``D`` is not visible at the ports. The lanes run measures the latest cycle
+of its round in which a lane 0 sample still makes that round, and prints it
+as ``FIGURE lane0_deadline_cycles``. ``D`` is that figure plus the depth of
+the input registers.
+
+The runs are listed in the following table. Each run is one plusargs entry,
+and the sign-off bench check appends ``+period_ns``.
+
+==================================  ==========================================================  ==================
+Run                                 What it checks                                              Interface section
+==================================  ==========================================================  ==================
+``+test=workload +seed=1``          14 frames of full-scale random traffic on all lanes at      3.1, 4, 5.1, 5.2
+                                    fixed phases under a full map with varied gains and
+                                    disabled slots. Prints ``FIGURE cycles_per_output`` and
+                                    the power window ``workload_from_ns`` to
+                                    ``workload_to_ns``
+``+test=impulse +seed=1``           impulse on one port over ``TAPS`` + 2 frames, then tones     4.1, 4.2, 4.3
+                                    at the centre of every subchannel of every port, under an
+                                    identity map
+``+test=saturation +seed=1``        clipped full-scale complex square wave at the centre of     4.2, 4.3
+                                    subchannel 1, and full-scale sequences that drive the
+                                    filter output to the coefficient sum, into the rotation
+                                    and output saturation
+``+test=page_window +seed=1``       maps with slot 0 from {7,31} and slot 255 from {0,0},        4.3, 5.3
+                                    alternated by hops in a steady stream
+``+test=hops +seed=1``,             a strobe in each cycle from ``E_f - 14`` to ``E_f - 6``,    5.3, 6.2, 6.3, 10
+``+test=hops +seed=2``              with every slot of the frames around each boundary
+                                    checked; two strobes before one boundary; strobe with
+                                    ``HOP_ENABLE`` clear; ``NEXT_MAP`` read at the boundary;
+                                    writes to the active map (dropped, ``WRITE_DROP``, W1C),
+                                    to idle maps and to the map of a pending hop; a write
+                                    that meets the boundary; reads of the active map
+``+test=lanes +seed=1``             four sets of fixed lane phases with equal latency; skipped  3.1, 3.2, 6.2
+                                    samples and lanes armed late; overflow into a full queue;
+                                    W1C of the flags; no flag after ``rst_n``; lane 0 deadline
+``+test=resets +seed=1``,           random start, then ``rst_n`` alone for 4 cycles in          6.3, 8.2, 8.3
+``+test=resets +seed=2``            mid-traffic with a write held through it; map clear (every
+                                    tested entry reads zero, an access in the clear is done
+                                    after it); an access in the first cycle after each reset;
+                                    both resets together; latency after every ``rst_n``
+``+test=reg_resets +seed=1``        ``reg_rst_n`` alone in each ``reg_clk`` cycle of a          8.2, 8.3
+                                    transfer while traffic is checked; ``rst_n`` alone in each
+                                    ``clk`` cycle of a transfer; both resets in each
+                                    ``reg_clk`` cycle; the host keeps ``reg_req`` high, and the
+                                    final value must be the new one, or the reset value if the
+                                    acknowledge came within three cycles of ``rst_n``
+``+test=downlink +seed=1``          ``dl_out`` two cycles after ``dl_in``, through a long       9
+                                    ``rst_n`` and four short ones
+``+test=registers +seed=1``         ``ID``, reset values, reserved bits, ``NEXT_MAP`` width,    6.1, 6.2, 6.3
+                                    map entry bits 31:21, unlisted and aliased addresses, map
+                                    0 writable once idle
+==================================  ==========================================================  ==================
+
+A run that changes a lane phase or the reset timing draws it from
+``+seed``. The bench holds its own random generator, so the expected data
+never depend on the simulator's seed. The port trace
+``+trace_from=N +trace_to=M`` prints the ports of each ``clk`` and
+``reg_clk`` cycle from cycle N to M, for diagnosis.
