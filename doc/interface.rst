@@ -247,7 +247,8 @@ cycle ``E_f - H + 2``. Several strobes before one boundary act as one.
 A strobe while ``HOP_ENABLE`` is clear is ignored. ``STATUS.HOP_PENDING``
 is set from a strobe until the boundary that takes it.
 
-The active map after ``rst_n`` is map 0.
+The active map after ``rst_n`` is map 0. ``hop_strobe`` is ignored while
+``rst_n`` is low and in the first two cycles after it rises.
 
 6 Registers
 ===========
@@ -335,7 +336,9 @@ high. The next request may be raised once ``reg_ack`` is low.
 
 The access is performed in the ``clk`` domain. From ``reg_req`` high to
 ``reg_ack`` high takes about 4 ``reg_clk`` cycles plus 8 ``clk`` cycles, and
-the port carries about one access every 8 ``reg_clk`` cycles.
+the port carries about one access every 8 ``reg_clk`` cycles. The
+handshake does not depend on the ratio of the two clock frequencies, and
+works with ``clk`` slower than ``reg_clk`` too, as in scan test setups.
 
 8.2 Resets and the register port
 --------------------------------

@@ -119,7 +119,7 @@ sample that leaves the window.
 
 Because the write pointer counts down, the assignment of taps to banks is a
 rotation by ``w``. The coefficient rotator hands bank ``b`` the coefficient
-``h[32·((b - w) mod TAPS) + branch]``, which costs less than rotating the
+``h[32·((b - w) mod TAPS) + 31 - branch]``, which costs less than rotating the
 192 bits of tap data. A pointer that counted up would give a reflection,
 which no rotator can serve.
 
@@ -209,25 +209,27 @@ all four maps, and no register access is performed until it ends.
 ------------------
 
 The latency from a frame's first lane 0 sample to its ``out_frame`` is
-built up as in the following table. The pipeline figures are estimates
-until the testbench measures ``LATENCY`` (``FIGURE latency_cycles``), and
-the measured value then replaces this table's total.
+built up as in the following table. The pipeline depths are those of the
+RTL, and the total is the ``LATENCY`` that the testbench measures
+(``FIGURE latency_cycles 1057`` in every run of the signoff bench check).
 
-=============================================  =====================  ==============
-Part                                           Cycles                 Basis
-=============================================  =====================  ==============
-lane 0 sample to its first round slot          ``D``                  RTL constant
-filter and FFT pipeline registers              about 30               estimate
-FFT delay lines (248 words)                    496                    structure
-first page write to first page read            513                    schedule (4.4)
-page read to ``out_frame``                     about 7                estimate
-total                                          about 1,046 + ``D``    estimate
-limit                                          1,200                  requirement
-=============================================  =====================  ==============
+=============================================  ======  ==========================================
+Part                                           Cycles  Basis
+=============================================  ======  ==========================================
+lane 0 sample to its first round slot          14      ``D``
+slot to filter output into the FFT             9       sequencer, tap access, MAC pipeline
+FFT delay lines (248 words)                    496     structure
+FFT pipeline registers                         19      butterflies, rotators, input and output
+FFT output to first page write ``W``           1       write register
+first page write to first page read            513     schedule (4.4)
+page read to ``out_frame``                     5       capture, two product stages, output
+total                                          1,057   measured
+limit                                          1,200   requirement
+=============================================  ======  ==========================================
 
-The margin of about 154 cycles less ``D`` is the room for every pipeline
-stage added later. The latency must be the same in every run, whatever the
-lane phases and the time of the reset release.
+The margin of 143 cycles is the room for every pipeline stage added later.
+The latency is the same in every run, whatever the lane phases and the
+time of the reset release.
 
 5 Floorplan
 ===========
