@@ -186,11 +186,14 @@ overflow the edge rows are therefore the better floorplan, by a margin
 that shows only when routing capacity is lost. They cost 3.6% more
 placement wirelength and a narrower FFT region.
 
-The flow keeps ``planned`` as its default. Changing it means changing the
-region table of the design specification (section 5.2) and the floorplan
-check to match, which this run does not do. The switch column, which both
-floorplans share, holds most of the overflow under reduced capacity, and
-it needs attention whichever tap block is chosen.
+The flow keeps ``planned`` as its default for the first full pass (run
+03), which was already under way on it and routes it in detail. The edge
+rows are recorded as the better floorplan by this comparison, and adopting
+them is open: it needs the region table of the design specification
+(section 5.2), the pin sides and the floorplan check changed to match, and
+a full pass of its own. The switch column, which both floorplans share,
+holds most of the overflow under reduced capacity, and it needs attention
+whichever tap block is chosen.
 
 6 Not checked
 =============
