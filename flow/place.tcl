@@ -47,6 +47,11 @@ if {[llength $untimed]} {
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# Setup repair here sizes the fanout trees that the fanout limit of 8 forces
+# on the FFT rotator operands; the tree stage repairs again with real clocks
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
