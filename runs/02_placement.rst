@@ -34,18 +34,18 @@ and the second run reported::
 
 The figures of both runs are given in the following table.
 
-==========================  ===========  ===========
-Figure                      a576131      a5f2c3e
-==========================  ===========  ===========
-WNS, slow corner (ns)       -0.497       -0.019
-TNS (ns)                    -0.497       -0.019
-input to register (ns)      2.277        2.378
-register to output (ns)     2.568        2.568
-SRAM to register (ns)       0.595        0.595
-register to SRAM (ns)       2.979        2.979
-utilization after placement 47%          47%
-global-route overflow       0            0
-==========================  ===========  ===========
+===========================  =======  =======
+Figure                       a576131  a5f2c3e
+===========================  =======  =======
+WNS, slow corner (ns)        -0.497   -0.019
+TNS (ns)                     -0.497   -0.019
+input to register (ns)       2.277    2.378
+register to output (ns)      2.568    2.568
+SRAM to register (ns)        0.595    0.595
+register to SRAM (ns)        2.979    2.979
+utilization after placement  47%      47%
+global-route overflow        0        0
+===========================  =======  =======
 
 The outline comes from ``reports/floorplan.txt``: 767,645 um2 of cells,
 162,265 um2 of scan growth for 11,179 flops and 593,862 um2 of macros give
