@@ -17,11 +17,11 @@ STAMPS   := $(BUILD_DIR)/stamps
 LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-.PHONY: help synth units floorplan scan pdn place ci-flow check-floorplan clean-flow FORCE
+.PHONY: help synth units floorplan scan pdn place stitch cts ci-flow check-floorplan clean-flow FORCE
 
 help:
 	@echo "make synth | units | floorplan | scan | pdn | place | ci-flow | check-floorplan | clean-flow"
-	@echo "NUM_THREADS=$(NUM_THREADS) TAPS=$(TAPS) BUILD_DIR=$(BUILD_DIR)"
+	@echo "NUM_THREADS=$(NUM_THREADS) TAPS=$(TAPS) BUILD_DIR=$(BUILD_DIR) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)"
 
 # ---------------------------------------------------------------------------
 # Stage mechanics
@@ -74,7 +74,7 @@ $(BUILD_DIR)/reports/synth_units.txt: $(STAMPS)/synth.sha
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/1_synth.v
 FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL) \
   $(CAPTURE_ROWS) $(SWITCH_STRIP) $(CROSSING_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
-  $(TAPS) $(DONT_USE_CELLS)
+  $(TAPS) $(DONT_USE_CELLS) $(FLOORPLAN_VARIANT)
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
@@ -120,6 +120,39 @@ $(BUILD_DIR)/5_place.odb: $(STAMPS)/place.sha
 	$(call run,5_place,$(OPENROAD) flow/place.tcl)
 
 # ---------------------------------------------------------------------------
+# Scan stitching
+# ---------------------------------------------------------------------------
+
+STITCH_INPUTS := flow/stitch.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_place.odb
+
+stitch: $(BUILD_DIR)/5_2_stitch.odb
+
+$(STAMPS)/stitch.sha: $(STITCH_INPUTS) FORCE
+	$(call stamp,$(STITCH_INPUTS),$(SDC_FILE) $(SCAN_CHAINS) $(DONT_USE_CELLS))
+
+$(BUILD_DIR)/5_2_stitch.odb: $(STAMPS)/stitch.sha
+	$(call run,5_2_stitch,$(OPENROAD) flow/stitch.tcl)
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Stages from the clock tree on time the slow and the fast corner together.
+CORNERED := env CORNERS="$(TIMING_CORNERS)" $(OPENROAD)
+
+CTS_INPUTS := flow/cts.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_stitch.odb
+CTS_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FAST_LIB) $(SRAM_FAST_LIB) \
+  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(SRAM_CLOCK_OFFSET) $(HOLD_MARGIN)
+
+cts: $(BUILD_DIR)/5_3_cts.odb
+
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),$(CTS_VALUES))
+
+$(BUILD_DIR)/5_3_cts.odb: $(STAMPS)/cts.sha
+	$(call run,5_3_cts,$(CORNERED) flow/cts.tcl)
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
@@ -134,3 +167,10 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# ---------------------------------------------------------------------------
+# Own checks and the landing checks
+# ---------------------------------------------------------------------------
+
+include flow/checks.mk
+include flow/ci.mk

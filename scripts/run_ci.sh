@@ -31,6 +31,9 @@ step() {
 # Reference model
 step model python3 model/test_model.py
 
+# Test inputs regenerated from the model equal the committed ones
+step cases bash -c 'python3 tests/make_cases.py && git diff --exit-code --stat -- tests/cases'
+
 # Function group of the sign-off: lock, design, bench and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
 
@@ -42,6 +45,10 @@ step early signoff run "$config" --early build/hymettus_cbf/placed.odb -j "$thre
 
 # Floorplan and scan targets
 step floorplan make check-floorplan NUM_THREADS="$threads"
+
+# Guard and sticky bits kept, and no unknown control output after reset
+step keep make check-keep
+step xcheck make xcheck
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
