@@ -15,6 +15,10 @@ SC_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF      := $(SRAM_DIR)/lef/$(SRAM).lef
 SLOW_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIB      := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+SC_GDS        := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(SRAM_DIR)/gds/$(SRAM).gds
 
 # The platform's list. The RTL instantiates its clock gate itself, so the
 # tools never pick one.
@@ -47,6 +51,9 @@ CAPTURE_ROWS     := 3
 SWITCH_STRIP     := 83
 CROSSING_WIDTH   := 220
 
+# Macro arrangement, planned or edge_rows
+FLOORPLAN_VARIANT ?= planned
+
 MIN_ROUTING_LAYER := Metal2
 MAX_ROUTING_LAYER := Metal5
 
@@ -62,7 +69,23 @@ SCAN_CHAINS  := 16
 
 PLACE_DENSITY := 0.60
 
+# ---------------------------------------------------------------------------
+# Clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_DIAMETER := 50
+CTS_BUFFER_DISTANCE  := 200
+
+# SRAM clock pins lead the registers' mean arrival by this much (ns).
+SRAM_CLOCK_OFFSET    := 0.75
+
+TIMING_CORNERS       := slow fast
+HOLD_MARGIN          := 0.05
+
 export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   SLOW_LIB SRAM_SLOW_LIB DONT_USE_CELLS RTL_FILES RTL_INCLUDE CLK_PERIOD SDC_FILE \
   CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
-  CROSSING_WIDTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY
+  CROSSING_WIDTH FLOORPLAN_VARIANT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY \
+  FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
+  SRAM_CLOCK_OFFSET HOLD_MARGIN

@@ -11,8 +11,19 @@ file mkdir $build/reports
 # Libraries
 # ---------------------------------------------------------------------------
 
-read_liberty $::env(SLOW_LIB)
-read_liberty $::env(SRAM_SLOW_LIB)
+# Stages from the clock tree on name their corners in CORNERS, so that hold
+# is repaired and reported at the fast corner too.
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set corner_name [string toupper $corner]
+    read_liberty -corner $corner $::env(${corner_name}_LIB)
+    read_liberty -corner $corner $::env(SRAM_${corner_name}_LIB)
+  }
+} else {
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(SRAM_SLOW_LIB)
+}
 
 # ---------------------------------------------------------------------------
 # Constraints

@@ -31,11 +31,14 @@ step() {
 # Reference model
 step model python3 model/test_model.py
 
+# Documents parse as reStructuredText
+step docs /usr/bin/python3 scripts/check_docs.py
+
 # Test inputs regenerated from the model equal the committed ones
 step cases bash -c 'python3 tests/make_cases.py && git diff --exit-code --stat -- tests/cases'
 
 # Function group of the sign-off: lock, design, bench and mutants on the RTL
-step function signoff run "$config" --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # Flow through placement, with its own checks on constraints, macros and supplies
 step flow make ci-flow NUM_THREADS="$threads"
