@@ -55,3 +55,52 @@ reason = "register port request and acknowledge levels of the four-phase handsha
 scheme = "qualified"
 from   = ["u_register_port.held_write", "u_register_port.held_address", "u_register_port.held_wdata", "u_register_port.held_rdata"]
 reason = "held access words, still while the request or acknowledge level that qualifies them is high"
+
+# ---------------------------------------------------------------------------
+# Port budgets of the project's own
+# ---------------------------------------------------------------------------
+
+# The tester shifts both domains at 40 ns and keeps the functional budgets,
+# so that no port is left unconstrained in scan_shift
+[[timing.port]]
+name = "ddc_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "out_*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "dl_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "dl_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "hop_strobe"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["scan_shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# Scan pins are driven and strobed at 40% of their clock's period
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Every port meets a register of the neighbour or of the chip over a short wire
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
