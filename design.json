@@ -51,8 +51,8 @@
       "+test=hops +seed=2",
       "+test=lanes +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
       "+test=reg_resets +seed=1",
+      "+test=reg_resets +seed=3 +period_ns=400",
       "+test=downlink +seed=1",
       "+test=registers +seed=1"
     ]

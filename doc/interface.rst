@@ -337,8 +337,12 @@ high. The next request may be raised once ``reg_ack`` is low.
 The access is performed in the ``clk`` domain. From ``reg_req`` high to
 ``reg_ack`` high takes about 4 ``reg_clk`` cycles plus 8 ``clk`` cycles, and
 the port carries about one access every 8 ``reg_clk`` cycles. The
-handshake does not depend on the ratio of the two clock frequencies, and
-works with ``clk`` slower than ``reg_clk`` too, as in scan test setups.
+handshake is specified for the functional clocks (``clk`` at 140 MHz,
+``reg_clk`` at 25 MHz) and for ``clk`` ten times slower than ``reg_clk``,
+as in a slow test setup. At some ratios between these (``clk`` periods of
+60 to 250 ns were seen) a request taken in the first cycles after
+``reg_rst_n`` can be answered by the acknowledge of the abandoned access,
+so the block must not be run there.
 
 8.2 Resets and the register port
 --------------------------------

@@ -31,52 +31,70 @@ as ``FIGURE lane0_deadline_cycles``. ``D`` is that figure plus the depth of
 the input registers.
 
 The runs are listed in the following table. Each run is one plusargs entry,
-and the sign-off bench check appends ``+period_ns``.
+and the sign-off bench check appends ``+period_ns``. The bench takes the
+first ``+period_ns`` it finds, so a run that sets its own period keeps it.
+The watchdog and the acknowledge time-out scale with a ``clk`` period above
+7.1428 ns.
 
-==================================  ==========================================================  ==================
-Run                                 What it checks                                              Interface section
-==================================  ==========================================================  ==================
-``+test=workload +seed=1``          14 frames of full-scale random traffic on all lanes at      3.1, 4, 5.1, 5.2
-                                    fixed phases under a full map with varied gains and
-                                    disabled slots. Prints ``FIGURE cycles_per_output`` and
-                                    the power window ``workload_from_ns`` to
-                                    ``workload_to_ns``
-``+test=impulse +seed=1``           impulse on one port over ``TAPS`` + 2 frames, then tones     4.1, 4.2, 4.3
-                                    at the centre of every subchannel of every port, under an
-                                    identity map
-``+test=saturation +seed=1``        clipped full-scale complex square wave at the centre of     4.2, 4.3
-                                    subchannel 1, and full-scale sequences that drive the
-                                    filter output to the coefficient sum, into the rotation
-                                    and output saturation
-``+test=page_window +seed=1``       maps with slot 0 from {7,31} and slot 255 from {0,0},        4.3, 5.3
-                                    alternated by hops in a steady stream
-``+test=hops +seed=1``,             a strobe in each cycle from ``E_f - 14`` to ``E_f - 6``,    5.3, 6.2, 6.3, 10
-``+test=hops +seed=2``              with every slot of the frames around each boundary
-                                    checked; two strobes before one boundary; strobe with
-                                    ``HOP_ENABLE`` clear; ``NEXT_MAP`` read at the boundary;
-                                    writes to the active map (dropped, ``WRITE_DROP``, W1C),
-                                    to idle maps and to the map of a pending hop; a write
-                                    that meets the boundary; reads of the active map
-``+test=lanes +seed=1``             four sets of fixed lane phases with equal latency; skipped  3.1, 3.2, 6.2
-                                    samples and lanes armed late; overflow into a full queue;
-                                    W1C of the flags; no flag after ``rst_n``; lane 0 deadline
-``+test=resets +seed=1``,           random start, then ``rst_n`` alone for 4 cycles in          6.3, 8.2, 8.3
-``+test=resets +seed=2``            mid-traffic with a write held through it; map clear (every
-                                    tested entry reads zero, an access in the clear is done
-                                    after it); an access in the first cycle after each reset;
-                                    both resets together; latency after every ``rst_n``
-``+test=reg_resets +seed=1``        ``reg_rst_n`` alone in each ``reg_clk`` cycle of a          8.2, 8.3
-                                    transfer while traffic is checked; ``rst_n`` alone in each
-                                    ``clk`` cycle of a transfer; both resets in each
-                                    ``reg_clk`` cycle; the host keeps ``reg_req`` high, and the
-                                    final value must be the new one, or the reset value if the
-                                    acknowledge came within three cycles of ``rst_n``
-``+test=downlink +seed=1``          ``dl_out`` two cycles after ``dl_in``, through a long       9
-                                    ``rst_n`` and four short ones
-``+test=registers +seed=1``         ``ID``, reset values, reserved bits, ``NEXT_MAP`` width,    6.1, 6.2, 6.3
-                                    map entry bits 31:21, unlisted and aliased addresses, map
-                                    0 writable once idle
-==================================  ==========================================================  ==================
+==============================================  ==========================================================  ==================
+Run                                             What it checks                                              Interface section
+==============================================  ==========================================================  ==================
+``+test=workload +seed=1``                      14 frames of full-scale random traffic on all lanes at      3.1, 4, 5.1, 5.2
+                                                fixed phases under a full map with varied gains and
+                                                disabled slots. Prints ``FIGURE cycles_per_output`` and
+                                                the power window ``workload_from_ns`` to
+                                                ``workload_to_ns``
+``+test=impulse +seed=1``                       impulse on one port over ``TAPS`` + 2 frames, then tones    4.1, 4.2, 4.3
+                                                at the centre of every subchannel of every port, under an
+                                                identity map
+``+test=saturation +seed=1``                    clipped full-scale complex square wave at the centre of     4.2, 4.3
+                                                subchannel 1, and full-scale sequences that drive the
+                                                filter output to the coefficient sum, into the rotation
+                                                and output saturation
+``+test=page_window +seed=1``                   maps with slot 0 from {7,31} and slot 255 from {0,0},       4.3, 5.3
+                                                alternated by hops in a steady stream
+``+test=hops +seed=1``,                         a strobe in each cycle from ``E_f - 14`` to ``E_f - 6``,    5.3, 6.2, 6.3, 10
+``+test=hops +seed=2``                          with every slot of the frames around each boundary
+                                                checked; two strobes before one boundary; strobe with
+                                                ``HOP_ENABLE`` clear; ``NEXT_MAP`` read at the boundary;
+                                                writes to the active map (dropped, ``WRITE_DROP``, W1C),
+                                                to idle maps and to the map of a pending hop; a write that
+                                                meets the boundary; reads of the active map
+``+test=lanes +seed=1``                         four sets of fixed lane phases with equal latency; skipped  3.1, 3.2, 6.2
+                                                samples and lanes armed late; overflow into a full queue;
+                                                W1C of the flags; no flag after ``rst_n``; on every lane,
+                                                a sample delivered in the slot cycle with two queued
+                                                (kept, no flag) and an extra sample into the full queue
+                                                two cycles before the slot (lost, only that lane's
+                                                ``OVERFLOW`` bit set), with every routed slot checked;
+                                                lane 0 deadline
+``+test=resets +seed=1``                        two passes of a random start, then ``rst_n`` alone for 4    5.3, 6.3, 8.2, 8.3
+                                                cycles in mid-traffic with a write held through it; map
+                                                clear (every tested entry reads zero, an access in the
+                                                clear is done after it); an access in the first cycle
+                                                after each reset; ``hop_strobe`` held high through
+                                                ``rst_n`` and the first two cycles after it rises,
+                                                released once before and once after a ``clk`` edge
+                                                (``HOP_PENDING`` and ``ACTIVE_MAP`` read 0, frames stay on
+                                                map 0 with ``NEXT_MAP`` set to 2, a later strobe hops);
+                                                both resets together; latency after every ``rst_n``
+``+test=reg_resets +seed=1``                    ``reg_rst_n`` alone in each ``reg_clk`` cycle of a          8.2, 8.3
+                                                transfer while traffic is checked; ``rst_n`` alone in each
+                                                ``clk`` cycle and in each ``reg_clk`` cycle of a transfer;
+                                                both resets in each ``reg_clk`` cycle; the host keeps
+                                                ``reg_req`` high, every read must return its own register,
+                                                and the final value of a write must be the new one, or the
+                                                reset value if the acknowledge came within three cycles of
+                                                ``rst_n``
+``+test=reg_resets +seed=3 +period_ns=400``     the same with ``clk`` at 400 ns, ten times slower than      8.1, 8.2, 8.3
+                                                ``reg_clk``. A read then takes 51 ``reg_clk`` cycles, and
+                                                each reset alone comes in every one of them
+``+test=downlink +seed=1``                      ``dl_out`` two cycles after ``dl_in``, through a long       9
+                                                ``rst_n`` and four short ones
+``+test=registers +seed=1``                     ``ID``, reset values, reserved bits, ``NEXT_MAP`` width,    6.1, 6.2, 6.3
+                                                map entry bits 31:21, unlisted and aliased addresses, map
+                                                0 writable once idle
+==============================================  ==========================================================  ==================
 
 A run that changes a lane phase or the reset timing draws it from
 ``+seed``. The bench holds its own random generator, so the expected data
