@@ -191,3 +191,26 @@ following table.
        holds either its old or its new value.
      - ``test=resets`` (``reg_rst_n`` in every cycle of a transfer), and the
        clock-domain crossing check of sign-off.
+   * - 15
+     - Stale acknowledge at some clock ratios. With ``clk`` at a period of
+       60, 97 or 250 ns against the 40 ns ``reg_clk``, a request taken just
+       before ``reg_rst_n`` is seen by the ``clk`` side as a short pulse
+       and performed, and its acknowledge answers the host's next request,
+       which is then not performed. Found by the testbench at those
+       periods; the functional ratio and a 400 ns ``clk`` pass.
+     - moderate
+     - None yet. The interface document limits the register port to the
+       verified ratios (section 8.1). A fix needs an acknowledge that names
+       the request it answers.
+     - Open. ``test=reg_resets`` at 7.1428 ns and at 400 ns; the failing
+       periods are not in the run list, which holds twelve runs.
+   * - 16
+     - Acknowledge after ``rst_n``. The ``reg_clk`` side learns of ``rst_n``
+       only through the acknowledge level, so an access performed just
+       before ``rst_n`` falls can still be acknowledged up to three
+       ``reg_clk`` cycles later, and the reset then undoes it.
+     - minor
+     - Stated in the interface document (section 8.2). A host that must
+       know the outcome reads the entry back after a ``clk`` reset.
+     - ``test=reg_resets``, which accepts the reset value only for an
+       acknowledge within three cycles of ``rst_n``.
