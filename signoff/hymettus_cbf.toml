@@ -47,6 +47,12 @@ modes  = ["func"]
 reason = "asynchronous reset pins, released through each domain's reset synchronizer"
 
 [[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+modes  = ["func"]
+reason = "test mode is held low in functional operation and changes only with both clocks stopped on the tester"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_register_port.request_level", "u_register_port.acknowledge_level"]
 reason = "register port request and acknowledge levels of the four-phase handshake"
@@ -104,3 +110,17 @@ output_pct = [0.0, 40.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register has these bits; they read zero except where the ID constant sets them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has these bits, so writes ignore them"
