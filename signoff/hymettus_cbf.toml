@@ -124,3 +124,13 @@ reason = "no register has these bits; they read zero except where the ID constan
 what = "unread_input"
 names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has these bits, so writes ignore them"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+# The workload's sustained traffic, after the maps are programmed
+[power]
+workload = "test=workload,seed=1"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"

@@ -1,0 +1,24 @@
+.. ===========================================================================
+.. index.rst : table of the runs
+.. ===========================================================================
+
+==========
+Run table
+==========
+
+Each run that decided something is listed in the following table, with
+its record. Slacks are at the slow corner for setup and at the worst
+corner for hold. A dash marks a figure that the run did not measure.
+
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+Run  RTL      Stage reached          WNS ns    TNS ns    Hold ns  Overflow  DRC  Area mm2   Record
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+01   a576131  synthesis, TAPS 6-10   --        --        --       --        --   1.35 (6)   01_first_synthesis.rst
+02a  a576131  placement              -0.497    -0.497    --       0         --   3.31 core  02_placement.rst
+02b  a576131  placement, repaired    -0.019    -0.019    --       0         --   3.31 core  02_placement.rst
+fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --   3.31 core  floorplan_comparison.rst
+03   112c468  detailed route         0.315     0         -0.054   0         0    3.39 die   03_first_full_pass.rst
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+
+Run 03's WNS, hold and DRC are the sign-off command's, on extracted
+parasitics. The area of run 01 is the synthesized cell and macro area.
