@@ -17,7 +17,7 @@ STAMPS   := $(BUILD_DIR)/stamps
 LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-.PHONY: help synth units floorplan scan pdn place stitch cts ci-flow check-floorplan clean-flow FORCE
+.PHONY: help synth units floorplan scan pdn place stitch cts clocks route ci-flow check-floorplan clean-flow FORCE
 
 help:
 	@echo "make synth | units | floorplan | scan | pdn | place | ci-flow | check-floorplan | clean-flow"
@@ -151,6 +151,32 @@ $(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
 
 $(BUILD_DIR)/5_3_cts.odb: $(STAMPS)/cts.sha
 	$(call run,5_3_cts,$(CORNERED) flow/cts.tcl)
+
+# One table a corner, each from a session with that corner alone
+CLOCK_STAGE ?= 5_3_cts
+CLOCK_TABLES := $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE)_$(corner).txt)
+
+clocks: $(CLOCK_TABLES)
+	@cat $^
+
+$(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE)_%.txt: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/report_clocks.tcl
+	$(call run,clocks_$*,env CORNERS=$* CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/report_clocks.tcl)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+ROUTE_INPUTS := flow/route.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_3_cts.odb
+ROUTE_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN_ROUTE) $(MIN_ROUTING_LAYER) \
+  $(MAX_ROUTING_LAYER) $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(DROUTE_END_ITER) $(RCX_RULES)
+
+route: $(BUILD_DIR)/6_2_route.odb
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),$(ROUTE_VALUES))
+
+$(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
+	$(call run,6_route,$(CORNERED) flow/route.tcl)
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -83,9 +83,33 @@ SRAM_CLOCK_OFFSET    := 0.75
 TIMING_CORNERS       := slow fast
 HOLD_MARGIN          := 0.05
 
+# Extracted parasitics read fast-corner hold up to 0.04 ns worse than the
+# global-route estimate that the route stage repairs against.
+HOLD_MARGIN_ROUTE    := 0.1
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Global-route capacity kept back per layer
+ADJUST_METAL2   := 0.65
+ADJUST_METAL3   := 0.5
+ADJUST_UPPER    := 0.15
+
+DROUTE_END_ITER := 30
+RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------------------
+# Finish
+# ---------------------------------------------------------------------------
+
+# Plain fill only: decap cells beside some cells break Metal1 spacing.
+FILL_CELLS      := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
 export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   SLOW_LIB SRAM_SLOW_LIB DONT_USE_CELLS RTL_FILES RTL_INCLUDE CLK_PERIOD SDC_FILE \
   CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
   CROSSING_WIDTH FLOORPLAN_VARIANT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY \
   FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  SRAM_CLOCK_OFFSET HOLD_MARGIN
+  SRAM_CLOCK_OFFSET HOLD_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
+  FILL_CELLS

@@ -39,11 +39,11 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the kept-bit check and the four-state reset check |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement |
-| `make final` | scan stitching, clock tree, routing, fill and GDS |
+| `make route` | scan stitching, clock trees with the early SRAM clock, timing repair at both corners, global and detailed routing |
+| `make clocks` | insertion delay, skew and SRAM clock offset per corner (`scripts/report_clocks.tcl`) |
 | `make checks` | the project's own checks: kept guard bits, four-state reset check, scan flush, requirement targets |
-| `make signoff` | the whole sign-off run and the own checks |
 
-`make ci` is the test command. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes.
+`make ci` is the test command. The finish stage (fill, GDS, final netlist) and a `make signoff` target that rebuilds everything and runs the whole sign-off are not in the flow yet; `flow/finish.tcl` and `flow/stream_gds.py` are drafts that no target calls. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes.
 
 ## Layout of the repository
 
