@@ -1,3 +1,8 @@
+.. ===========================================================================
+.. testplan.rst : runs of the top-level testbench
+.. ===========================================================================
+
+=========
 Testbench
 =========
 
