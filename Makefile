@@ -17,10 +17,11 @@ STAMPS   := $(BUILD_DIR)/stamps
 LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-.PHONY: help synth units floorplan scan pdn place stitch cts clocks route ci-flow check-floorplan clean-flow FORCE
+.PHONY: help synth units floorplan scan pdn place stitch cts clocks route final picture signoff ci-flow check-floorplan clean-flow FORCE
 
 help:
-	@echo "make synth | units | floorplan | scan | pdn | place | ci-flow | check-floorplan | clean-flow"
+	@echo "make synth | units | floorplan | scan | pdn | place | stitch | cts | clocks | route | final"
+	@echo "     picture | signoff | ci-flow | check-floorplan | clean-flow"
 	@echo "NUM_THREADS=$(NUM_THREADS) TAPS=$(TAPS) BUILD_DIR=$(BUILD_DIR) FLOORPLAN_VARIANT=$(FLOORPLAN_VARIANT)"
 
 # ---------------------------------------------------------------------------
@@ -177,6 +178,33 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 
 $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
 	$(call run,6_route,$(CORNERED) flow/route.tcl)
+
+# ---------------------------------------------------------------------------
+# Finish and sign-off
+# ---------------------------------------------------------------------------
+
+FINAL_INPUTS := flow/finish.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
+FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(DROUTE_END_ITER) \
+  $(FILL_CELLS) $(RCX_RULES) $(SC_GDS) $(SRAM_GDS)
+
+final: $(BUILD_DIR)/6_final.gds
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),$(FINAL_VALUES))
+
+$(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
+	$(call run,6_final,$(CORNERED) flow/finish.tcl)
+
+picture: $(BUILD_DIR)/reports/layout.png
+
+$(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture.py
+	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
+	  -rd png=$@ -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp)
+
+# Whole sign-off run, then the project's own checks
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+	$(MAKE) -k checks
 
 # ---------------------------------------------------------------------------
 # Checks

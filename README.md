@@ -2,7 +2,9 @@
 
 Hymettus-CBF is one slice of the receive channelizer and beam-to-port routing switch of a payload processor. It takes eight down-converter lanes of 12-bit complex samples, splits each lane into 32 subchannels with a polyphase filter bank and a 32-point FFT, and routes the 256 subchannel samples of every frame to 256 output slots, with a gain per slot, under one of four hop maps. A 210-bit downlink bus of the neighbouring slice passes through on two register stages. The block is closed flat in IHP SG13G2 at 140 MHz.
 
-![Placed block](runs/floorplan_planned.png)
+![Routed block](runs/layout.png)
+
+The picture is the routed database of the first full pass, streamed to GDS by `make final` (metals and cell outlines only). The tap banks are at the west, the FFT fills the centre around the north-south crossing channel of the downlink bus, and the page and map banks stand in the east column.
 
 ## Targets and results
 
@@ -39,11 +41,13 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the kept-bit check and the four-state reset check |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement |
+| `make final` | fill, final netlist, DEF and GDS (`flow/finish.tcl`, `flow/stream_gds.py`) |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the own checks |
 | `make route` | scan stitching, clock trees with the early SRAM clock, timing repair at both corners, global and detailed routing |
 | `make clocks` | insertion delay, skew and SRAM clock offset per corner (`scripts/report_clocks.tcl`) |
 | `make checks` | the project's own checks: kept guard bits, four-state reset check, scan flush, requirement targets |
 
-`make ci` is the test command. The finish stage (fill, GDS, final netlist) and a `make signoff` target that rebuilds everything and runs the whole sign-off are not in the flow yet; `flow/finish.tcl` and `flow/stream_gds.py` are drafts that no target calls. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes.
+`make ci` is the test command. A GDS was streamed once by `make final` on the routed database of the first full pass, but no sign-off run has read it yet, so DRC and LVS are still open. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes.
 
 ## Layout of the repository
 
