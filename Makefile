@@ -195,6 +195,8 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
 	$(call run,6_final,$(CORNERED) flow/finish.tcl)
 
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.gds ;
+
 picture: $(BUILD_DIR)/reports/layout.png
 
 $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture.py

@@ -37,9 +37,12 @@ clock_tree_synthesis -sink_clustering_enable \
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {
-    expr {[$iterm isOutputSignal] ? "" : [list [lindex [$iterm getAvgXY] 1] $iterm]}
-  }] ""]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
   if {[llength $loads] <= 8} continue
   set loads [lmap load [lsort -real -index 0 $loads] {lindex $load 1}]
   for {set first 0} {$first < [llength $loads]} {incr first 8} {

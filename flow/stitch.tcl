@@ -93,10 +93,10 @@ proc split_even {items count} {
   return $pieces
 }
 
-# Every chain but the last takes a band of clk flops, bands stacked from south to north. A
-# chain runs west through the lower half of its band and back east through
-# the upper half, so both of its ends lie near the scan pins in the
-# south-east.
+# Every chain but the last takes a band of clk flops, the bands stacked from
+# south to north. A chain runs west through the lower half of its band and
+# back east through the upper half, so both of its ends lie near the scan
+# pins in the south-east. The last chain holds the reg_clk flops.
 set clk_flops [lsort -integer -index 2 [dict get $domains clk]]
 set chains {}
 foreach band [split_even $clk_flops [expr {$::env(SCAN_CHAINS) - 1}]] {
@@ -131,9 +131,12 @@ set chains $ordered
 
 # Synthesis ties the scan outputs low, eight ports to a tie cell. The ties
 # go, and each port gets a net of its own.
-set ports [lmap index [lsearch -all [lmap term [$block getBTerms] {$term getName}] scan_out*] {
-  lindex [$block getBTerms] $index
-}]
+set ports {}
+foreach term [$block getBTerms] {
+  if {[string match scan_out* [$term getName]]} {
+    lappend ports $term
+  }
+}
 set tie_nets [lsort -unique [lmap port $ports {$port getNet}]]
 foreach net $tie_nets {
   set tie [driver $net]
@@ -265,6 +268,9 @@ foreach iterm [$enable_net getITerms] {
     lappend clk_pins $iterm
   }
 }
+
+# The clock gates' test enables, tied to scan_en in the RTL, join the clk
+# tree. The port buffer drives the roots of both trees.
 $enable_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 enable_tree $clk_pins clk_
 enable_tree [lmap inst [lindex $chains end] {$inst findITerm SCE}] reg_clk_
@@ -310,6 +316,20 @@ proc scan_next {net} {
   return $found
 }
 
+# The input port behind a net, through buffers only
+proc buffered_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set output [driver $net]
+    if {$output eq "" || ![string match sg13g2_buf_* [[[$output getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$output getInst] findITerm A] getNet]
+  }
+}
+
 proc trace_chain {index} {
   global block
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -345,11 +365,14 @@ for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
     if {[clock_port [[$inst findITerm CLK] getNet]] ne $domain} {
       error "chain $index holds [$inst getName] of another clock domain"
     }
+    if {[buffered_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+      error "scan enable of [$inst getName] does not come from scan_en"
+    }
   }
   if {[first_stage [lindex $flops end]]} {
     error "chain $index ends on synchronizer stage [[lindex $flops end] getName]"
   }
-  set names [lmap inst $flops {$inst getName}]
+  set names [lmap inst $flops {string map {\\ {}} [$inst getName]}]
   puts $report [format "%-6d %-8s %7d  %-44s %s" $index $domain [llength $flops] \
     [lindex $names 0] [lindex $names end]]
   set position 0
@@ -363,7 +386,8 @@ if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   error "clk chains are not balanced: $lengths"
 }
 
-# Shift order, scan input first
+# Shift order, scan input first, with names as in the netlist less the
+# Verilog escapes
 puts $report "\n# chain position flop"
 puts $report [join $order \n]
 close $report

@@ -11,8 +11,8 @@ view.load_layout(gds, True)
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Signal metals and cell outlines only, so that the picture stays readable
-shown = {(10, 0), (30, 0), (50, 0), (67, 0), (189, 4)}
+# Metal2 to Metal5 only, so that the picture stays readable
+shown = {(10, 0), (30, 0), (50, 0), (67, 0)}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -21,6 +21,7 @@ while not layer.at_end():
     layer.next()
 
 view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.zoom_fit()
 view.save_image(png, 900, 620)
 print(f"wrote {png}")

@@ -4,7 +4,7 @@ Hymettus-CBF is one slice of the receive channelizer and beam-to-port routing sw
 
 ![Routed block](runs/layout.png)
 
-The picture is the routed database of the first full pass, streamed to GDS by `make final` (metals and cell outlines only). The tap banks are at the west, the FFT fills the centre around the north-south crossing channel of the downlink bus, and the page and map banks stand in the east column.
+The picture is the GDS of the full run from placement (`make final`, 35 minutes on 8 threads), metals and cell outlines only. That run's own figures, not yet read by the sign-off command: setup +0.512 ns slow, hold +0.182 ns slow and +0.039 ns fast (nominal extracted RC), 0 router DRC, 0 antennas, 52.08% utilization, 43,940 cells without fill, and register clock arrivals at ports up to 0.489 ns from the mean, over the sign-off limit of 300 ps. The tap banks are at the west, the FFT fills the centre around the north-south crossing channel of the downlink bus, and the page and map banks stand in the east column.
 
 ## Targets and results
 
