@@ -20,7 +20,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/hymettus_cbf_func.sdc"]
+sdc  = ["constraints/hymettus_cbf_func_held.sdc"]
 
 [[mode]]
 name = "scan_shift"
