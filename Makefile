@@ -110,7 +110,7 @@ $(BUILD_DIR)/4_pdn.odb: $(STAMPS)/pdn.sha
 # ---------------------------------------------------------------------------
 
 PLACE_INPUTS := flow/place.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/4_pdn.odb
-PLACE_VALUES := $(SDC_FILE) $(PLACE_DENSITY) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+PLACE_VALUES := $(SDC_FILE) $(PLACE_DENSITY) $(MACRO_HALO) $(SWITCH_STRIP) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 place: $(BUILD_DIR)/5_place.odb
 
@@ -143,7 +143,7 @@ CORNERED := env CORNERS="$(TIMING_CORNERS)" $(OPENROAD)
 
 CTS_INPUTS := flow/cts.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_stitch.odb
 CTS_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FAST_LIB) $(SRAM_FAST_LIB) \
-  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(SRAM_CLOCK_OFFSET) $(HOLD_MARGIN)
+  $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(SRAM_CLOCK_OFFSET) $(PORT_CLOCK_WINDOW) $(HOLD_MARGIN)
 
 cts: $(BUILD_DIR)/5_3_cts.odb
 
@@ -160,7 +160,10 @@ CLOCK_TABLES := $(foreach corner,$(TIMING_CORNERS),$(BUILD_DIR)/reports/clocks_$
 clocks: $(CLOCK_TABLES)
 	@cat $^
 
-$(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE)_%.txt: $(BUILD_DIR)/$(CLOCK_STAGE).odb scripts/report_clocks.tcl
+# The tables read a stage that exists and build none, so they never start a
+# stage whose inputs changed since; they are written again each time.
+$(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE)_%.txt: scripts/report_clocks.tcl FORCE
+	@test -f $(BUILD_DIR)/$(CLOCK_STAGE).odb || { echo "no $(BUILD_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
 	$(call run,clocks_$*,env CORNERS=$* CLOCK_STAGE=$(CLOCK_STAGE) $(OPENROAD) scripts/report_clocks.tcl)
 
 # ---------------------------------------------------------------------------
@@ -184,7 +187,7 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
 # ---------------------------------------------------------------------------
 
 FINAL_INPUTS := flow/finish.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
-FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(DROUTE_END_ITER) \
+FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(DROUTE_END_ITER) \
   $(FILL_CELLS) $(RCX_RULES) $(SC_GDS) $(SRAM_GDS)
 
 final: $(BUILD_DIR)/6_final.gds
@@ -203,10 +206,14 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
 	  -rd png=$@ -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp)
 
-# Whole sign-off run, then the project's own checks
-signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
-	$(MAKE) -k checks
+# Every stage to GDS, the clock tables of the final database, the whole
+# sign-off run, then the project's own checks, which run even when sign-off
+# fails. The target fails if either does. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
+signoff: final picture
+	$(MAKE) clocks CLOCK_STAGE=6_final
+	status=0; signoff run signoff/$(DESIGN).toml -D layout=$(BUILD_DIR) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	  $(MAKE) -k checks || status=1; exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -23,18 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The library's fanout limit of 8 holds on clock nets too, so leaf clusters
-# take at most eight sinks.
+# The library's fanout limit of 8 holds on clock nets too, and the late
+# changes want clock leaves of six sinks at most in the switch strip and the
+# control corner, so every leaf cluster takes at most CTS_CLUSTER_SIZE (6).
 clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
   -repair_clock_nets
 
-# The tree builder can leave a subtree's root with more than eight loads.
-# Its loads are then split among buffers of their own, eight each in order
+# The tree builder can leave a subtree's root with more loads than a leaf
+# cluster may have. Its loads are then split among buffers of their own,
+# a cluster each in order
 # of position, so every sink of the net gains the same stage.
 set split 0
+set leaf_limit $::env(CTS_CLUSTER_SIZE)
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads {}
@@ -43,10 +46,10 @@ foreach net [$block getNets] {
       lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
     }
   }
-  if {[llength $loads] <= 8} continue
+  if {[llength $loads] <= $leaf_limit} continue
   set loads [lmap load [lsort -real -index 0 $loads] {lindex $load 1}]
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
+  for {set first 0} {$first < [llength $loads]} {incr first $leaf_limit} {
+    set group [lrange $loads $first [expr {$first + $leaf_limit - 1}]]
     lassign [[lindex $group 0] getAvgXY] found x y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_split_$split"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -93,51 +96,105 @@ set target [expr {$register_mean - $::env(SRAM_CLOCK_OFFSET)}]
 
 # Taps are the nets of the ungated clk tree. The tree builder's dummy loads
 # drive nothing and are passed over.
-set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [$inst findITerm X]
-      if {[$output getNet] eq "NULL"} continue
-      lappend nets [$output getNet]
-      lassign [$inst getLocation] x y
-      lappend taps [list [$output getNet] [late_arrival [$output getName]] $x $y]
+proc find_taps {} {
+  global block
+  set taps {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      # The SRAM branches' own buffers are no taps.
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+          ![string match sram_* [$inst getName]]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+        lassign [$inst getLocation] x y
+        lappend taps [list [$output getNet] [late_arrival [$output getName]] $x $y]
+      }
     }
   }
+  return $taps
 }
+set taps [find_taps]
 
 # Each SRAM gets a branch of its own: a buffer beside a tap drives the wire
 # to a second buffer at the clock pin. The tap is the one whose arrival puts
 # the pin nearest the target, with a small preference for near taps. A second
 # round corrects each pin by the error of the first. A tap takes at most
 # eight loads.
-proc choose_tap {x y wanted} {
+proc choose_tap {x y wanted {reach 1000}} {
   global taps dbu
   set best ""
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     if {[llength [$net getITerms]] > 8} continue
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > 1000} continue
+    if {$distance > $reach} continue
     set cost [expr {abs($arrival - $wanted) + 0.0001 * $distance}]
     if {$best eq "" || $cost < [lindex $best 4]} {
       set best [list $net $arrival $tap_x $tap_y $cost]
     }
   }
   if {$best eq ""} {
-    error "no clock tap within 1000 um of ($x, $y)"
+    error "no clock tap within $reach um of ($x, $y)"
   }
   return $best
 }
 
+# A branch longer than 400 um gets repeaters, evenly spaced along the
+# Manhattan path from the tap to the pin, east-west first, so that its delay
+# grows with length rather than with its square. Hanging a branch again
+# builds its repeaters again.
+set repeat_distance 400
+
+# The trunk's early taps lie near the core's centre, up to 1,800 um from a
+# corner macro, so a branch may reach 2,000 um.
+set sram_reach 2000
+
 proc hang {branch tap} {
+  global block dbu repeat_distance
   lassign $tap net arrival x y
   [$branch findITerm A] disconnect
   [$branch findITerm A] connect $net
   $branch setLocation $x $y
+
+  regexp {_(\d+)$} [$branch getName] -> index
+  set pin_buffer [$block findInst "sram_clock_buffer_$index"]
+  foreach inst [$block getInsts] {
+    if {[string match "sram_repeat_${index}_*" [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach old [$block getNets] {
+    if {[string match "sram_repeat_net_${index}_*" [$old getName]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  [$pin_buffer findITerm A] disconnect
+
+  lassign [$pin_buffer getLocation] pin_x pin_y
+  set east  [expr {$pin_x - $x}]
+  set north [expr {$pin_y - $y}]
+  set length [expr {abs($east) + abs($north)}]
+  set count [expr {int($length / double($dbu) / $repeat_distance)}]
+  set driven [[$branch findITerm X] getNet]
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / double($count + 1)}]
+    if {$along <= abs($east)} {
+      set at_x [expr {$x + ($east < 0 ? -$along : $along)}]
+      set at_y $y
+    } else {
+      set at_x $pin_x
+      set at_y [expr {$y + ($north < 0 ? -1 : 1) * ($along - abs($east))}]
+    }
+    set next [odb::dbNet_create $block "sram_repeat_net_${index}_$k"]
+    $next setSigType CLOCK
+    add_buffer "sram_repeat_${index}_$k" sg13g2_buf_16 $at_x $at_y $driven $next
+    set driven $next
+  }
+  [$pin_buffer findITerm A] connect $driven
 }
 
 proc add_buffer {name master x y input output} {
@@ -160,22 +217,42 @@ foreach sram $srams {
   lassign [$pin getAvgXY] found x y
   set pin_net    [odb::dbNet_create $block "sram_clock_$index"]
   set branch_net [odb::dbNet_create $block "sram_branch_$index"]
+  $pin_net setSigType CLOCK
+  $branch_net setSigType CLOCK
   $pin connect $pin_net
   add_buffer "sram_clock_buffer_$index" sg13g2_buf_8 $x $y $branch_net $pin_net
   set branch [add_buffer "sram_branch_buffer_$index" sg13g2_buf_16 $x $y "" $branch_net]
-  set tap [choose_tap $x $y [expr {$target - $branch_delay}]]
+  set tap [choose_tap $x $y [expr {$target - $branch_delay}] $sram_reach]
   hang $branch $tap
   lappend branches [list $sram $branch [lindex $tap 1]]
   incr index
 }
 estimate_parasitics -placement
 
-foreach entry $branches {
-  lassign $entry sram branch tap_arrival
-  set error [expr {$target - [late_arrival [[$sram findITerm A_CLK] getName]]}]
-  if {abs($error) < 0.05} continue
-  lassign [[$sram findITerm A_CLK] getAvgXY] found x y
-  hang $branch [choose_tap $x $y [expr {$tap_arrival + $error}]]
+# Each further round moves a branch whose pin misses the target by 0.05 ns
+# or more to the tap that corrects it, from fresh arrivals, up to four times.
+for {set round 0} {$round < 4} {incr round} {
+  set taps [find_taps]
+  set moved 0
+  foreach entry $branches {
+    lassign $entry sram branch
+    set error [expr {$target - [late_arrival [[$sram findITerm A_CLK] getName]]}]
+    if {abs($error) < 0.05} continue
+    set tap_arrival ""
+    foreach iterm [[[$branch findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap_arrival [late_arrival [$iterm getName]]
+      }
+    }
+    lassign [[$sram findITerm A_CLK] getAvgXY] found x y
+    set tap [choose_tap $x $y [expr {$tap_arrival + $error}] $sram_reach]
+    if {[lindex $tap 0] eq [[$branch findITerm A] getNet]} continue
+    hang $branch $tap
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "SRAM clock round $round: $moved branches moved"
+  if {!$moved} break
 }
 detailed_placement
 estimate_parasitics -placement
@@ -198,6 +275,156 @@ if {$sram_offset > -0.5 || $sram_offset < -1.0} {
 }
 
 # ---------------------------------------------------------------------------
+# Registers on port paths
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, so the
+# registers that meet the clk ports are brought within PORT_CLOCK_WINDOW of
+# it. Ports meet their registers with no logic between, only port, repair and
+# hold buffers; scan, reset and test pins reach every register and are left
+# out. An ungated register moves to a tap of the right arrival near it; the
+# clock gate of gated ones moves to such a tap, by their mean error.
+proc passes {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc port_registers {} {
+  global block
+  set registers {}
+  foreach term [$block getBTerms] {
+    if {[regexp {^(clk|reg_clk|rst_n|reg_rst_n|scan_en|test_mode|scan_in.*|scan_out.*|reg_.*)$} \
+          [$term getName]] ||
+        [$term getSigType] in {POWER GROUND}} continue
+    set nets [list [$term getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[passes $inst]} {
+          set next [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
+          if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] ||
+              [$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+            lappend nets [$next getNet]
+          }
+        } elseif {[$inst findITerm Q] ne "NULL"} {
+          dict set registers $inst 1
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+# The clock gate above a register, or "" for one on the ungated tree
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc driver_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+proc register_mean_arrival {} {
+  global block
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set pin [get_pins [[$inst findITerm CLK] getName]]
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+
+proc port_skew {registers mean_arrival} {
+  set worst 0.0
+  foreach inst $registers {
+    set error [expr {[late_arrival [[$inst findITerm CLK] getName]] - $mean_arrival}]
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+
+set window $::env(PORT_CLOCK_WINDOW)
+set registers {}
+foreach inst [port_registers] {
+  set pin [get_pins [[$inst findITerm CLK] getName]]
+  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend registers $inst
+  }
+}
+set register_mean [register_mean_arrival]
+puts [format "port registers: %d on clk, worst %.3f ns from the mean before" \
+  [llength $registers] [port_skew $registers $register_mean]]
+
+for {set round 0} {$round < 2} {incr round} {
+  set taps [find_taps]
+  set gates {}
+  set moved 0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    set error [expr {[late_arrival [$clock_pin getName]] - $register_mean}]
+    if {abs($error) <= $window} continue
+    set gate [clock_gate_of $inst]
+    if {$gate ne ""} {
+      dict lappend gates $gate $error
+      continue
+    }
+    # The leaf's driver output leads the pin by its wire; the new tap must
+    # lead it by the error as well.
+    set leaf [$clock_pin getNet]
+    set leaf_arrival [late_arrival [[driver_pin $leaf] getName]]
+    lassign [$clock_pin getAvgXY] found x y
+    set tap [choose_tap $x $y [expr {$leaf_arrival - $error}] 150]
+    $clock_pin disconnect
+    $clock_pin connect [lindex $tap 0]
+    incr moved
+  }
+  dict for {gate errors} $gates {
+    set gate_pin [$gate findITerm CLK]
+    set input [$gate_pin getNet]
+    set input_arrival [late_arrival [[driver_pin $input] getName]]
+    lassign [$gate_pin getAvgXY] found x y
+    set tap [choose_tap $x $y [expr {$input_arrival - [mean $errors]}] 300]
+    $gate_pin disconnect
+    $gate_pin connect [lindex $tap 0]
+    incr moved
+  }
+  estimate_parasitics -placement
+  set register_mean [register_mean_arrival]
+  puts [format "port registers, round %d: %d clock pins moved, worst %.3f ns from the mean" \
+    $round $moved [port_skew $registers $register_mean]]
+  if {!$moved} break
+}
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
@@ -207,6 +434,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Slew and capacitance first: the tree moved cells and the SRAM pins limit
+# slew to 0.595 ns.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

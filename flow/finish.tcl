@@ -10,30 +10,72 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
-# Hold repair on extracted parasitics
+# Repair on extracted parasitics
 # ---------------------------------------------------------------------------
 
-# The global-route estimate reads fast-corner hold up to 0.09 ns better than
-# extraction, so the last hold misses are repaired here, against the route
-# stage's extraction. Placed cells are locked, so that only the new buffers
-# are placed and only their nets are routed again.
+# Sign-off times the slow corner with 1.12 times the extracted capacitance
+# and the fast corner with 0.88 times, so slew and capacitance are repaired
+# to 80% of their limits, and setup with a margin, against the route stage's
+# extraction. The global-route estimate reads fast-corner hold up to 0.09 ns
+# better than extraction, so the last hold misses are repaired here too.
+# Cells that neither the repair added nor resized are locked, so that only
+# new and resized cells are legalized and only their nets routed again.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/6_2_route.spef
 }
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
+repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+proc changed {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {![dict exists $before $name] ||
+                [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
+                [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
+}
+
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# The wires of every net on an added, resized or moved cell go, since their
+# pins no longer meet the old wires; the incremental global route and the
+# detailed router route them again.
+set nets {}
+set cells 0
+foreach inst [$block getInsts] {
+  if {![changed $inst]} continue
+  incr cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair on extracted parasitics: $cells cells added, resized or moved, [dict size $nets] nets to route again"
 global_route -end_incremental
 
 detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \

@@ -21,8 +21,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------------
 
 # Synthesis leaves one tie cell for each constant, and it holds the reset pin
-# of every flop that has no reset. Each is split into groups of eight loads in
-# name order, so that the bits of one register share a tie cell.
+# of every flop that has no reset. Each is split into groups: eight flop or
+# gate loads in name order, so that the bits of one register share a tie
+# cell, and four macro pins side by side along one macro's edge, since a tie
+# cell drives a few short wires only and a macro's bits lie 11 um apart.
 set ties {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
@@ -30,28 +32,61 @@ foreach inst [$block getInsts] {
     sg13g2_tielo { lappend ties $inst L_LO }
   }
 }
+
+# Pin centre along the macro's edge, in the master's own coordinates
+proc pin_offset {iterm} {
+  set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
 set tie_count 0
 foreach {tie pin} $ties {
   set output [$tie findITerm $pin]
   set net [$output getNet]
-  set loads {}
+  set cell_loads {}
+  set macro_loads {}
   foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lappend loads [list [$iterm getName] $iterm]
+    if {$iterm eq $output} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_loads [list [$inst getName] [pin_offset $iterm] $iterm]
+    } else {
+      lappend cell_loads [list [$iterm getName] $iterm]
     }
   }
-  set loads [lsort -dictionary -index 0 $loads]
-  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+  set groups {}
+  set cell_loads [lmap load [lsort -dictionary -index 0 $cell_loads] {lindex $load 1}]
+  for {set first 0} {$first < [llength $cell_loads]} {incr first 8} {
+    lappend groups [lrange $cell_loads $first [expr {$first + 7}]]
+  }
+  set macro_loads [lsort -dictionary -index 0 [lsort -integer -index 1 $macro_loads]]
+  set group {}
+  set group_macro ""
+  foreach load $macro_loads {
+    lassign $load macro offset iterm
+    if {[llength $group] == 4 || ($group ne {} && $macro ne $group_macro)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $iterm
+    set group_macro $macro
+  }
+  if {$group ne {}} {
+    lappend groups $group
+  }
+  # The first group keeps the original tie cell; each other gets its own.
+  foreach group [lrange $groups 1 end] {
     set group_tie [odb::dbInst_create $block [$tie getMaster] "tie_$tie_count"]
     set group_net [odb::dbNet_create $block "tie_net_$tie_count"]
     [$group_tie findITerm $pin] connect $group_net
-    foreach load [lrange $loads $first [expr {$first + 7}]] {
-      [lindex $load 1] disconnect
-      [lindex $load 1] connect $group_net
+    foreach load $group {
+      $load disconnect
+      $load connect $group_net
     }
     incr tie_count
   }
 }
+puts "tie cells added: $tie_count"
 
 # ABC's mapping still leaves a few buffers. They go, and repair_design buffers
 # the nets after placement against real wire loads.

@@ -18,6 +18,84 @@ global_placement -timing_driven -routability_driven \
 write_checkpoint 5_1_global_place
 
 # ---------------------------------------------------------------------------
+# Spare gates
+# ---------------------------------------------------------------------------
+
+# Groups of spare gates for the late changes: four along the switch strip,
+# beside the switch column, and two in the control corner below it. Each
+# group holds two of each kind, their inputs tied low by tie cells of eight
+# loads at most, and is kept from every repair by dont_touch. Detailed
+# placement legalizes them around their group's centre.
+set block [ord::get_db_block]
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_x ""
+set column_y ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {(page|map)_\d+[./]macro$} [$inst getName]]} {
+    set box [$inst getBBox]
+    set column_x [expr {$column_x eq "" ? [$box xMin] : min($column_x, [$box xMin])}]
+    set column_y [expr {$column_y eq "" ? [$box yMin] : min($column_y, [$box yMin])}]
+  }
+}
+set halo  [expr {round($::env(MACRO_HALO) * $dbu)}]
+set strip [expr {round($::env(SWITCH_STRIP) * $dbu)}]
+set strip_x [expr {$column_x - $halo - $strip / 2}]
+set column_height [expr {[$core yMax] - $column_y}]
+set sites {}
+for {set index 0} {$index < 4} {incr index} {
+  lappend sites [list $strip_x [expr {$column_y + ($index + 0.5) * $column_height / 4}]]
+}
+set corner_x [expr {($column_x - $halo + [$core xMax]) / 2}]
+set corner_height [expr {$column_y - $halo - [$core yMin]}]
+foreach fraction {0.33 0.67} {
+  lappend sites [list $corner_x [expr {[$core yMin] + $fraction * $corner_height}]]
+}
+
+set spare_kinds {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21o_1}
+set tie_master [[ord::get_db] findMaster sg13g2_tielo]
+set spare_count 0
+set spares {}
+foreach site $sites {
+  lassign $site x y
+  set group_index [lsearch -exact $sites $site]
+  set inputs {}
+  set members {}
+  foreach kind [concat $spare_kinds $spare_kinds] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $kind] "spare_${group_index}_$spare_count"]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    lappend members $inst
+    incr spare_count
+  }
+  for {set first 0} {$first < [llength $inputs]} {incr first 8} {
+    set name "spare_tie_${group_index}_[expr {$first / 8}]"
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $tie setLocation [expr {int($x)}] [expr {int($y)}]
+    $tie setPlacementStatus PLACED
+    [$tie findITerm L_LO] connect $net
+    foreach iterm [lrange $inputs $first [expr {$first + 7}]] {
+      $iterm connect $net
+    }
+    $net setDoNotTouch 1
+    lappend members $tie
+  }
+  lappend spares {*}$members
+}
+# Supply pins first: global_connect passes over dont_touch cells.
+global_connect
+foreach inst $spares {
+  $inst setDoNotTouch 1
+}
+puts "spare gates placed: $spare_count in [llength $sites] groups"
+
+# ---------------------------------------------------------------------------
 # Constraint coverage
 # ---------------------------------------------------------------------------
 

@@ -55,6 +55,8 @@ for {set round 0} {$round < 2} {incr round} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   if {$round == 0} {
+    # Routed wires load the long nets more than the placement estimate did.
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -repair_tns 100
   }
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_ROUTE)

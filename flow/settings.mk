@@ -73,15 +73,27 @@ PLACE_DENSITY := 0.60
 # Clock tree and timing repair
 # ---------------------------------------------------------------------------
 
-CTS_CLUSTER_SIZE     := 8
+CTS_CLUSTER_SIZE     := 6
 CTS_CLUSTER_DIAMETER := 50
 CTS_BUFFER_DISTANCE  := 200
 
-# SRAM clock pins lead the registers' mean arrival by this much (ns).
-SRAM_CLOCK_OFFSET    := 0.75
+# Registers on clk port paths are brought within this much of the registers'
+# mean clock arrival (ns); sign-off allows 0.3 ns.
+PORT_CLOCK_WINDOW    := 0.15
+
+# SRAM clock pins lead the registers' mean arrival by this much (ns) after
+# the tree, placement estimate. Routing took 0.1 to 0.3 ns of the lead in
+# the first full pass (0.75 set, 0.46 to 0.81 measured on extraction), so
+# the target lies above the middle of the plan's 0.5 to 1.0 ns.
+SRAM_CLOCK_OFFSET    := 0.85
 
 TIMING_CORNERS       := slow fast
 HOLD_MARGIN          := 0.05
+
+# Repair on the routed design: slew and capacitance to (100 - margin)% of
+# their limits, and setup to this slack (ns), for sign-off's wider RC corners.
+FINAL_DRV_MARGIN     := 20
+FINAL_SETUP_MARGIN   := 0.1
 
 # Extracted parasitics read fast-corner hold up to 0.04 ns worse than the
 # global-route estimate that the route stage repairs against.
@@ -111,5 +123,5 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
   CROSSING_WIDTH FLOORPLAN_VARIANT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY \
   FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  SRAM_CLOCK_OFFSET HOLD_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
+  SRAM_CLOCK_OFFSET PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS

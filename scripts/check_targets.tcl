@@ -10,7 +10,8 @@ set start_path   [setting TARGETS_START_DB $build/4_pdn.odb]
 set final_path   [setting TARGETS_FINAL_DB $build/6_final.odb]
 set plan_report  [setting TARGETS_FLOORPLAN_REPORT $build/reports/floorplan.txt]
 set chain_report [setting TARGETS_CHAIN_LIST $build/reports/scan_chains.txt]
-set clock_report [setting TARGETS_CLOCK_REPORT $build/reports/clocks.txt]
+set clock_reports [setting TARGETS_CLOCK_REPORTS \
+  "$build/reports/clocks_6_final_slow.txt $build/reports/clocks_6_final_fast.txt"]
 set halo         [setting MACRO_HALO 20]
 set strip_width  [setting SWITCH_STRIP 83]
 
@@ -449,75 +450,81 @@ if {$final eq ""} {
 # Clocks
 # ---------------------------------------------------------------------------
 
-# Skew and insertion delay are reported. An SRAM offset is its clock pin's
-# arrival less the registers' mean arrival, so early is negative, and every
-# macro must lie in the window. The figures follow their word on a line of
-# the report:
-#   clk skew 0.152 ns
-#   clk insertion 1.102 to 1.254 ns
-#   SRAM clock <macro> -0.712 ns ...
-#   SRAM clock offset -0.698 ns ...
-set skews      {}
-set insertions {}
-set macros     {}
-set mean       {}
-if {[file exists $clock_report]} {
-  set channel [open $clock_report r]
+# Skew and insertion delay are reported from the tables of
+# scripts/report_clocks.tcl, one a corner. An SRAM offset is its clock pin's
+# arrival less the registers' mean arrival, so early is negative; every macro
+# must lie in the window at the slow corner, where the plan sets it, and the
+# fast corner is reported. The lines read are:
+#   clk      slow   11072   2.355   2.557   2.909   0.554     0.352    12    -0.609
+#   SRAM slow   u_map_store.map_0.macro   -0.712 ns
+set table_rows {}
+set sram_rows  {}
+set missing    {}
+set unread     {}
+foreach path $clock_reports {
+  if {![file exists $path]} {
+    lappend missing $path
+    continue
+  }
+  set channel [open $path r]
   foreach line [split [read $channel] \n] {
-    if {[string match #* [string trim $line]]} continue
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line] || [string match "clock *" $line]} continue
     set number {[-+]?[0-9]*\.?[0-9]+}
-    if {[regexp -nocase "^\\s*SRAM clock offset\\s+($number)" $line -> value]} {
-      set mean $value
-      continue
-    }
-    if {[regexp -nocase "^\\s*SRAM clock\\s+(\\S+)\\s+($number)" $line -> name value]} {
-      lappend macros [list $name $value]
-      continue
-    }
-    foreach {word list} {skew skews insertion insertions} {
-      set at [string first $word [string tolower $line]]
-      if {$at >= 0} {
-        set clause [lindex [split [string range $line $at end] ",;"] 0]
-        set values [regexp -all -inline $number $clause]
-        if {[llength $values]} {
-          lappend $list "[regexp -inline {\S+} $line] [join $values { to }] ns"
-        }
-      }
+    if {[regexp "^SRAM\\s+(\\S+)\\s+(\\S+)\\s+($number) ns$" $line -> corner name value]} {
+      lappend sram_rows [list $corner $name $value]
+    } elseif {[llength $line] == 10 && [string is integer [lindex $line 2]]} {
+      lappend table_rows $line
+    } else {
+      lappend unread "$path: $line"
     }
   }
   close $channel
 }
 
-foreach {item word values} [list "clock skew" skew $skews "insertion delay" insertion $insertions] {
-  if {![file exists $clock_report]} {
-    verdict $item report "no $clock_report" FAIL
-  } elseif {![llength $values]} {
-    verdict $item report "no $word figure in $clock_report" FAIL
+foreach item {"clock skew" "insertion delay"} {
+  if {[llength $missing]} {
+    verdict $item report "no [join $missing {, }]" FAIL
+  } elseif {[llength $unread]} {
+    verdict $item report "unread line [lindex $unread 0]" FAIL
+  } elseif {![llength $table_rows]} {
+    verdict $item report "no clock row in [join $clock_reports {, }]" FAIL
   } else {
+    set values {}
+    foreach row $table_rows {
+      lassign $row clock corner registers low mean high skew ports
+      if {$item eq "clock skew"} {
+        lappend values "$clock $corner $skew ns"
+      } else {
+        lappend values "$clock $corner $low to $high ns"
+      }
+    }
     verdict $item report [join $values ", "] REPORT
   }
 }
 
 set item   "SRAM clock offset"
-set target "0.5 to 1.0 ns early"
-if {![file exists $clock_report]} {
-  verdict $item $target "no $clock_report" FAIL
-} elseif {![llength $macros] && $mean eq ""} {
-  verdict $item $target "no SRAM clock line in $clock_report" FAIL
+set target "0.5 to 1.0 ns early, slow"
+if {[llength $missing]} {
+  verdict $item $target "no [join $missing {, }]" FAIL
 } else {
-  set offsets [expr {[llength $macros] ? [lmap entry $macros {lindex $entry 1}] : [list $mean]}]
-  set outside [lmap entry $macros {
-    expr {[lindex $entry 1] < -1.0 || [lindex $entry 1] > -0.5 ? [lindex $entry 0] : [continue]}
-  }]
-  if {![llength $macros] && ($mean < -1.0 || $mean > -0.5)} {
-    set outside [list mean]
+  set slow [lmap row $sram_rows {expr {[lindex $row 0] eq "slow" ? [lindex $row 2] : [continue]}}]
+  set fast [lmap row $sram_rows {expr {[lindex $row 0] eq "fast" ? [lindex $row 2] : [continue]}}]
+  if {[llength $slow] != 12} {
+    verdict $item $target "[llength $slow] SRAM lines at the slow corner, expected 12" FAIL
+  } else {
+    set outside [lmap row $sram_rows {
+      expr {[lindex $row 0] eq "slow" && ([lindex $row 2] < -1.0 || [lindex $row 2] > -0.5) ? [lindex $row 1] : [continue]}
+    }]
+    set measured [format "slow %.3f to %.3f ns" [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
+    if {[llength $fast]} {
+      append measured [format ", fast %.3f to %.3f ns" [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast]]
+    }
+    if {[llength $outside]} {
+      append measured ", outside: [join [lrange $outside 0 2] {, }]"
+    }
+    verdict $item $target $measured [expr {[llength $outside] ? "FAIL" : "PASS"}]
   }
-  set measured [format "%d macros, %.3f to %.3f ns, mean %s" [llength $macros] \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {$mean eq "" ? "none" : $mean}]]
-  if {[llength $outside]} {
-    append measured ", outside: [join [lrange $outside 0 2] {, }]"
-  }
-  verdict $item $target $measured [expr {[llength $outside] ? "FAIL" : "PASS"}]
 }
 
 # ---------------------------------------------------------------------------
@@ -580,6 +587,46 @@ foreach name {"switch strip" "control corner"} {
     [microns $final [expr {$x0 - [$core xMin]}]] [microns $final [expr {$x1 - [$core xMin]}]] \
     [microns $final [expr {$y0 - [$core yMin]}]] [microns $final [expr {$y1 - [$core yMin]}]]]
   verdict $item $target [format "%.1f %%, %s" $value $place] [expr {$value < 55.0 ? "PASS" : "FAIL"}]
+
+  # Spare gates of the six kinds, and clock leaves of six sinks at most
+  set kinds {}
+  set wide {}
+  foreach inst [$final getInsts] {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+    if {!$inside} continue
+    set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] && ![string match *tie* $master]} {
+      dict incr kinds [regsub {^sg13g2_} $master ""]
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+      set net [$clock_pin getNet]
+      set sinks [expr {[llength [$net getITerms]] - 1}]
+      if {$sinks > 6} {
+        dict set wide [$net getName] $sinks
+      }
+    }
+  }
+  set item "$name spare gates"
+  set target "nand2 nor2 inv mux2 xor2 a21o"
+  set absent [lmap kind {nand2_1 nor2_1 inv_1 mux2_1 xor2_1 a21o_1} {
+    expr {[dict exists $kinds $kind] ? [continue] : $kind}
+  }]
+  set counts [join [lmap {kind count} $kinds {string cat "$count $kind"}] ", "]
+  if {[llength $absent]} {
+    verdict $item $target "missing [join $absent {, }]; found [expr {$counts eq "" ? "none" : $counts}]" FAIL
+  } else {
+    verdict $item $target $counts PASS
+  }
+  set item "$name clock leaves"
+  set target "6 sinks at most"
+  if {[dict size $wide]} {
+    set first [lindex [dict keys $wide] 0]
+    verdict $item $target "[dict size $wide] leaves over 6, such as $first with [dict get $wide $first]" FAIL
+  } else {
+    verdict $item $target "none over 6" PASS
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -6,10 +6,14 @@ include = "signoff/hymettus_cbf.limits.toml"
 design  = "design.json"
 patience = 6
 
+# The flow's build folder; another run's folder by -D layout=build/NAME
+[vars]
+layout = "build/hymettus_cbf"
+
 [files]
-synth = "build/hymettus_cbf/1_synth.v"
-odb   = "build/hymettus_cbf/6_final.odb"
-gds   = "build/hymettus_cbf/6_final.gds"
+synth = "$layout/1_synth.v"
+odb   = "$layout/6_final.odb"
+gds   = "$layout/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
