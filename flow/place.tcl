@@ -96,6 +96,51 @@ foreach inst $spares {
 puts "spare gates placed: $spare_count in [llength $sites] groups"
 
 # ---------------------------------------------------------------------------
+# Macro input buffers
+# ---------------------------------------------------------------------------
+
+# The macros' inputs allow 0.595 ns of slew at the slow corner, and one net
+# often feeds the same input of several macros across the tap block, where
+# repair_design meets the driver's limit but not the far pins'. Each macro
+# input that a signal drives gets a buffer of its own at the pin, so that
+# only a short stub reaches the macro; the long wire ends at a buffer input.
+# The buffers are dont_touch, so that repair keeps them; hold repair adds
+# its delay ahead of them. Tie nets and the clock pin are left alone.
+set pin_buffers {}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getMaster]
+      }
+    }
+    if {$driver ne "" && [string match sg13g2_tie* [$driver getName]]} continue
+    set name "macro_in_[llength $pin_buffers]"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set stub [odb::dbNet_create $block "${name}_net"]
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $stub
+    lappend pin_buffers $buffer
+  }
+}
+global_connect
+foreach buffer $pin_buffers {
+  $buffer setDoNotTouch 1
+}
+puts "macro input buffers: [llength $pin_buffers]"
+
+# ---------------------------------------------------------------------------
 # Constraint coverage
 # ---------------------------------------------------------------------------
 
