@@ -11,9 +11,9 @@ CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 export CHECK_DIR CHECK_THREADS
 
-.PHONY: checks check-keep xcheck scan-shift check-targets
+.PHONY: checks check-keep check-keep-netlist xcheck scan-shift check-targets check-selftest
 
-checks: check-keep xcheck scan-shift check-targets
+checks: check-keep xcheck scan-shift check-targets check-selftest
 
 # ---------------------------------------------------------------------------
 # Netlist
@@ -30,6 +30,11 @@ check-keep:
 	@$(call keep_check,$(BUILD_DIR)/1_synth.v,check_keep_synth)
 	@if [ -f $(BUILD_DIR)/6_final.v ]; then $(call keep_check,$(BUILD_DIR)/6_final.v,check_keep_final); \
 	  else echo "check-keep: no $(BUILD_DIR)/6_final.v yet"; fi
+
+# One netlist named by KEEP_NETLIST, for the self-test
+check-keep-netlist:
+	@mkdir -p $(CHECK_DIR)
+	@$(call keep_check,$(KEEP_NETLIST),check_keep_given)
 
 # ---------------------------------------------------------------------------
 # Simulation
@@ -50,3 +55,12 @@ check-targets:
 	@$(CHECK_OPENROAD) scripts/check_targets.tcl > $(CHECK_DIR)/check_targets.log 2>&1; \
 	  status=$$?; grep -q "^check-targets:" $(CHECK_DIR)/check_targets.log || tail -n 20 $(CHECK_DIR)/check_targets.log; \
 	  sed -n '/^check-targets:/,$$p' $(CHECK_DIR)/check_targets.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+
+# Each check above must fail on a copy of its input with one fault put in.
+# SELFTEST_CASES picks the cases (keep xcheck scan targets).
+check-selftest:
+	@bash scripts/selftest_checks.sh

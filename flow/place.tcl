@@ -104,8 +104,10 @@ puts "spare gates placed: $spare_count in [llength $sites] groups"
 # repair_design meets the driver's limit but not the far pins'. Each macro
 # input that a signal drives gets a buffer of its own at the pin, so that
 # only a short stub reaches the macro; the long wire ends at a buffer input.
-# The buffers are dont_touch, so that repair keeps them; hold repair adds
-# its delay ahead of them. Tie nets and the clock pin are left alone.
+# Tie nets and the clock pin are left alone. The buffers are not marked
+# dont_touch: hold repair at global route stopped with RSZ-3009 on a net
+# whose only load was such a buffer. Repair removes a buffer only on a
+# critical path, and the macro inputs have nanoseconds of setup slack.
 set pin_buffers {}
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 foreach inst [$block getInsts] {
@@ -135,9 +137,6 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-foreach buffer $pin_buffers {
-  $buffer setDoNotTouch 1
-}
 puts "macro input buffers: [llength $pin_buffers]"
 
 # ---------------------------------------------------------------------------

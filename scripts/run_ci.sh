@@ -53,5 +53,8 @@ step floorplan make check-floorplan NUM_THREADS="$threads"
 step keep make check-keep
 step xcheck make xcheck
 
+# The two checks above fail on a netlist with one fault put in
+step selftest env SELFTEST_CASES="keep xcheck" make check-selftest
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

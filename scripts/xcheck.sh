@@ -57,7 +57,8 @@ run rtl -I"$rtl" "$rtl"/*.sv || failed=1
 if [ -f "$netlist" ]; then
   run netlist "$netlist" || failed=1
 else
-  echo "SKIP xcheck netlist: $netlist is not built"
+  echo "FAIL xcheck netlist: $netlist is not built"
+  failed=1
 fi
 
 exit $failed
