@@ -11,9 +11,9 @@ CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 export CHECK_DIR CHECK_THREADS
 
-.PHONY: checks check-keep check-keep-netlist xcheck scan-shift check-targets check-selftest
+.PHONY: checks check-keep check-keep-netlist xcheck scan-shift check-targets check-format check-selftest
 
-checks: check-keep xcheck scan-shift check-targets check-selftest
+checks: check-keep xcheck scan-shift check-targets check-format check-selftest
 
 # ---------------------------------------------------------------------------
 # Netlist
@@ -55,6 +55,13 @@ check-targets:
 	@$(CHECK_OPENROAD) scripts/check_targets.tcl > $(CHECK_DIR)/check_targets.log 2>&1; \
 	  status=$$?; grep -q "^check-targets:" $(CHECK_DIR)/check_targets.log || tail -n 20 $(CHECK_DIR)/check_targets.log; \
 	  sed -n '/^check-targets:/,$$p' $(CHECK_DIR)/check_targets.log; exit $$status
+
+# Setup slack of the output format stage, kept for the rounding change
+check-format:
+	@mkdir -p $(CHECK_DIR)
+	@$(CHECK_OPENROAD) scripts/report_format_stage.tcl > $(CHECK_DIR)/check_format.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) format" $(CHECK_DIR)/check_format.log || tail -n 20 $(CHECK_DIR)/check_format.log; \
+	  exit $$status
 
 # ---------------------------------------------------------------------------
 # Self-test

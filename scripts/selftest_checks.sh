@@ -12,6 +12,7 @@
 #   scan     6_final.v           the scan input of one chain's flop tied low
 #   targets  reports/clocks_6_final_{slow,fast}.txt, 6_final.odb
 #                                one SRAM clock offset moved out of the window
+#   format   6_final.odb         a bar of 7.2 ns, above any slack in a period
 
 set -o pipefail
 cd "$(dirname "$0")/.."
@@ -19,7 +20,7 @@ cd "$(dirname "$0")/.."
 design=hymettus_cbf
 flow_build=${BUILD_DIR:-build/$design}
 work=${CHECK_DIR:-build/checks}/selftest
-cases=${SELFTEST_CASES:-keep xcheck scan targets}
+cases=${SELFTEST_CASES:-keep xcheck scan targets format}
 mkdir -p "$work"
 
 passed=0
@@ -113,6 +114,11 @@ PY
         env CHECK_DIR="$work/targets_dir" \
         TARGETS_CLOCK_REPORTS="$work/clocks_slow.txt $flow_build/reports/clocks_6_final_fast.txt" \
         make -s check-targets
+      ;;
+    format)
+      need "$flow_build/6_final.odb" || continue
+      expect_failure format "$work/format.log" "format stage" \
+        env CHECK_DIR="$work/format_dir" FORMAT_MIN_SLACK=7.2 make -s check-format
       ;;
     *)
       echo "FAIL selftest: unknown case $case"
