@@ -357,14 +357,15 @@ The two clock trees are listed in the following table.
 ===========  ===========  ======================  =================================================
 Clock        Period       Root                    Sinks
 ===========  ===========  ======================  =================================================
-``clk``      7.1428 ns    near the core centre    flops, clock gates and the 14 macros
+``clk``      7.1428 ns    near the core centre    flops, clock gates and the macros (12 at TAPS 6)
 ``reg_clk``  40 ns        control corner          register port front end and its synchronizers
 ===========  ===========  ======================  =================================================
 
 The tree of ``clk`` ends in leaf clusters of at most eight sinks, because
 the library's default fanout limit of 8 binds clock nets too. The clusters
 in the switch strip and the control corner keep a fanout of six or less
-(section 10). Both clocks run at 25 MHz in scan shift.
+(section 10). The flow builds every leaf cluster with at most six sinks,
+which meets both rules. Both clocks run at 25 MHz in scan shift.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``, with
 ``scan_en`` on their test input, so every gate is open during scan shift.
@@ -381,6 +382,17 @@ uncertainty (0.21 ns), 5% OCV on the access (about 0.27 ns), the capture
 register's setup and the clock skew, and the early clock adds its offset
 to that margin. The address and write data lose the same offset of setup
 time, which their several nanoseconds of slack allow.
+
+Each macro clock pin has a branch of its own. A buffer beside a tap of
+the ungated tree drives, through a repeater every 400 um, a buffer at the
+pin. The tap is the one whose arrival puts the pin nearest the target,
+searched within 2,000 um, since the trunk's early taps lie near the core's
+centre, and the choice is refined from fresh arrivals until every pin is
+within 0.05 ns of the target or no tap corrects it. The flow's target is
+0.85 ns early after the tree, above the middle of the window, because
+routing took 0.1 to 0.3 ns of the lead in the first full pass. The
+offset is each pin's arrival less the mean arrival of the ``clk``
+registers at the slow corner.
 
 The early clock also eases hold on the macro inputs. At realistic slews
 the address and data inputs need about 1.1 ns of hold at the slow corner
@@ -493,6 +505,13 @@ Ports                                                                   Clock   
 ``reg_ack``, ``reg_rdata``                                              ``reg_clk``            16 ns
 ======================================================================  ===========  ========  ========
 
+Sign-off reads ``constraints/hymettus_cbf_func_held.sdc`` for ``func``,
+which holds ``scan_en`` and ``test_mode`` at 0 by case analysis, and
+``constraints/hymettus_cbf_scan_shift.sdc`` for ``scan_shift``. The flow
+reads ``constraints/hymettus_cbf_func.sdc``, the same constraints with
+both pins free, so that shift paths and the reset bypass are timed and
+repaired in the one flow mode.
+
 In ``scan_shift`` the functional ports keep these delays. ``scan_in`` and
 ``scan_out`` have an input and an output delay of 16 ns on the clock of
 their chain (40% of the shift period, as for the register port).
@@ -559,7 +578,10 @@ strip, where the ECO's gates and flops will be placed.
 
 Spare gates (NAND2, NOR2, INV, MUX2, XOR2 and AO21) are placed in groups in
 the switch strip and the control corner after global placement, with their
-inputs tied. The clock leaves there keep a fanout of six or less, and the
+inputs tied. The flow places six groups, four along the switch strip and
+two in the control corner, each with two gates of every kind (72 gates),
+their inputs on tie-low cells of at most eight loads, all marked
+dont_touch. The clock leaves there keep a fanout of six or less, and the
 placement density there stays below 55%. Each ECO must meet the limits in
 the following table.
 
@@ -571,3 +593,19 @@ placed cells moved                                 at most 1% (about 310 at 31,0
 new flops                                          join existing clock leaves and scan chains
 proof                                              equivalent to the ECO's changed RTL
 =================================================  =====================================
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``112c468``: every file under ``rtl/`` is as
+that commit left it. The freeze follows the whole sign-off run of the first
+full pass (``runs/04_whole_signoff.rst``), whose failures lay in the flow
+(slew and capacitance at the macro pins) and in the bench (reset and clock
+edges at time 0 in gate-level runs), and called for no RTL change. From the
+freeze on, the bench's coverage (90% of lines and branches) and its mutants
+are judged on every landing.
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the change and its reason are recorded in ``runs/``. The
+two functional changes of section 10 follow as ECOs on the routed
+database, each with its changed RTL.

@@ -18,7 +18,13 @@ Run  RTL      Stage reached          WNS ns    TNS ns    Hold ns  Overflow  DRC 
 02b  a576131  placement, repaired    -0.019    -0.019    --       0         --   3.31 core  02_placement.rst
 fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --   3.31 core  floorplan_comparison.rst
 03   112c468  detailed route         0.315     0         -0.054   0         0    3.39 die   03_first_full_pass.rst
+04   112c468  GDS, whole sign-off    0.300     0         0.012    0         0    3.39 die   04_whole_signoff.rst
+05   112c468  GDS, part sign-off     0.282     0         0.019    0         --   3.39 die   05_trial.rst
+06   112c468  GDS, whole sign-off    0.143     0         0.017    0         0    3.39 die   06_second_pass.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
 
-Run 03's WNS, hold and DRC are the sign-off command's, on extracted
-parasitics. The area of run 01 is the synthesized cell and macro area.
+The WNS, TNS, hold and DRC of runs 03 to 06 are the sign-off command's, on
+extracted parasitics at its slow (setup) and worst (hold) corner; run 05
+left DRC out. Runs 04, 05 and 06 built the flow of commits ``af60bcc``,
+``b33f614`` (with run 04's SRAM clock branches) and ``dc61ad3``. The area of run 01 is the
+synthesized cell and macro area.
