@@ -141,7 +141,7 @@ $(BUILD_DIR)/5_2_stitch.odb: $(STAMPS)/stitch.sha
 # Stages from the clock tree on time the slow and the fast corner together.
 CORNERED := env CORNERS="$(TIMING_CORNERS)" $(OPENROAD)
 
-CTS_INPUTS := flow/cts.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_stitch.odb
+CTS_INPUTS := flow/cts.tcl flow/sram_clock.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_stitch.odb
 CTS_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FAST_LIB) $(SRAM_FAST_LIB) \
   $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(SRAM_CLOCK_OFFSET) $(PORT_CLOCK_WINDOW) $(HOLD_MARGIN)
 
@@ -186,8 +186,8 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
 # Finish and sign-off
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS := flow/finish.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
-FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(DROUTE_END_ITER) \
+FINAL_INPUTS := flow/finish.tcl flow/sram_clock.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
+FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(SRAM_CLOCK_OFFSET_FINAL) $(DROUTE_END_ITER) \
   $(FILL_CELLS) $(RCX_RULES) $(SC_GDS) $(SRAM_GDS)
 
 final: $(BUILD_DIR)/6_final.gds

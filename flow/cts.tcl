@@ -74,140 +74,12 @@ estimate_parasitics -placement
 # Early SRAM clock
 # ---------------------------------------------------------------------------
 
-proc late_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
+source [file join [file dirname [info script]] sram_clock.tcl]
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# Mean late arrival at the clk registers, clock gates left out
-set register_arrivals {}
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  set pin [get_pins [[$inst findITerm CLK] getName]]
-  if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set register_mean [mean $register_arrivals]
+set register_mean [register_mean_arrival]
 set target [expr {$register_mean - $::env(SRAM_CLOCK_OFFSET)}]
 
-# Taps are the nets of the ungated clk tree. The tree builder's dummy loads
-# drive nothing and are passed over.
-proc find_taps {} {
-  global block
-  set taps {}
-  set nets [list [[$block findBTerm clk] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      # The SRAM branches' own buffers are no taps.
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
-          ![string match sram_* [$inst getName]]} {
-        set output [$inst findITerm X]
-        if {[$output getNet] eq "NULL"} continue
-        lappend nets [$output getNet]
-        lassign [$inst getLocation] x y
-        lappend taps [list [$output getNet] [late_arrival [$output getName]] $x $y]
-      }
-    }
-  }
-  return $taps
-}
 set taps [find_taps]
-
-# Each SRAM gets a branch of its own: a buffer beside a tap drives the wire
-# to a second buffer at the clock pin. The tap is the one whose arrival puts
-# the pin nearest the target, with a small preference for near taps. A second
-# round corrects each pin by the error of the first. A tap takes at most
-# eight loads.
-proc choose_tap {x y wanted {reach 1000}} {
-  global taps dbu
-  set best ""
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    if {[llength [$net getITerms]] > 8} continue
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    if {$distance > $reach} continue
-    set cost [expr {abs($arrival - $wanted) + 0.0001 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 4]} {
-      set best [list $net $arrival $tap_x $tap_y $cost]
-    }
-  }
-  if {$best eq ""} {
-    error "no clock tap within $reach um of ($x, $y)"
-  }
-  return $best
-}
-
-# A branch longer than 400 um gets repeaters, evenly spaced along the
-# Manhattan path from the tap to the pin, east-west first, so that its delay
-# grows with length rather than with its square. Hanging a branch again
-# builds its repeaters again.
-set repeat_distance 400
-
-# The trunk's early taps lie near the core's centre, up to 1,800 um from a
-# corner macro, so a branch may reach 2,000 um.
-set sram_reach 2000
-
-proc hang {branch tap} {
-  global block dbu repeat_distance
-  lassign $tap net arrival x y
-  [$branch findITerm A] disconnect
-  [$branch findITerm A] connect $net
-  $branch setLocation $x $y
-
-  regexp {_(\d+)$} [$branch getName] -> index
-  set pin_buffer [$block findInst "sram_clock_buffer_$index"]
-  foreach inst [$block getInsts] {
-    if {[string match "sram_repeat_${index}_*" [$inst getName]]} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  foreach old [$block getNets] {
-    if {[string match "sram_repeat_net_${index}_*" [$old getName]]} {
-      odb::dbNet_destroy $old
-    }
-  }
-  [$pin_buffer findITerm A] disconnect
-
-  lassign [$pin_buffer getLocation] pin_x pin_y
-  set east  [expr {$pin_x - $x}]
-  set north [expr {$pin_y - $y}]
-  set length [expr {abs($east) + abs($north)}]
-  set count [expr {int($length / double($dbu) / $repeat_distance)}]
-  set driven [[$branch findITerm X] getNet]
-  for {set k 1} {$k <= $count} {incr k} {
-    set along [expr {$length * $k / double($count + 1)}]
-    if {$along <= abs($east)} {
-      set at_x [expr {$x + ($east < 0 ? -$along : $along)}]
-      set at_y $y
-    } else {
-      set at_x $pin_x
-      set at_y [expr {$y + ($north < 0 ? -1 : 1) * ($along - abs($east))}]
-    }
-    set next [odb::dbNet_create $block "sram_repeat_net_${index}_$k"]
-    $next setSigType CLOCK
-    add_buffer "sram_repeat_${index}_$k" sg13g2_buf_16 $at_x $at_y $driven $next
-    set driven $next
-  }
-  [$pin_buffer findITerm A] connect $driven
-}
-
-proc add_buffer {name master x y input output} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  if {$input ne ""} {
-    [$inst findITerm A] connect $input
-  }
-  [$inst findITerm X] connect $output
-  return $inst
-}
 
 set branch_delay 0.35
 set branches {}
@@ -229,47 +101,11 @@ foreach sram $srams {
 }
 estimate_parasitics -placement
 
-# Each further round moves a branch whose pin misses the target by 0.05 ns
-# or more to the tap that corrects it, from fresh arrivals, up to four times.
-for {set round 0} {$round < 4} {incr round} {
-  set taps [find_taps]
-  set moved 0
-  foreach entry $branches {
-    lassign $entry sram branch
-    set error [expr {$target - [late_arrival [[$sram findITerm A_CLK] getName]]}]
-    if {abs($error) < 0.05} continue
-    set tap_arrival ""
-    foreach iterm [[[$branch findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap_arrival [late_arrival [$iterm getName]]
-      }
-    }
-    lassign [[$sram findITerm A_CLK] getAvgXY] found x y
-    set tap [choose_tap $x $y [expr {$tap_arrival + $error}] $sram_reach]
-    if {[lindex $tap 0] eq [[$branch findITerm A] getNet]} continue
-    hang $branch $tap
-    incr moved
-  }
-  estimate_parasitics -placement
-  puts "SRAM clock round $round: $moved branches moved"
-  if {!$moved} break
-}
+tune_sram_branches $::env(SRAM_CLOCK_OFFSET) {} {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 
-set offsets {}
-foreach sram $srams {
-  set arrival [late_arrival [[$sram findITerm A_CLK] getName]]
-  set branch [lindex [lsearch -index 0 -inline $branches $sram] 1]
-  lappend offsets [list [$sram getName] [expr {$arrival - $register_mean}] \
-    [[[$branch findITerm A] getNet] getName]]
-}
-set sram_offset [mean [lmap entry $offsets {lindex $entry 1}]]
-foreach entry $offsets {
-  puts [format "SRAM clock %-48s %7.3f ns on %s" {*}$entry]
-}
-puts [format "SRAM clock offset %.3f ns, register arrival %.3f ns (slow, late)" \
-  $sram_offset $register_mean]
+set sram_offset [report_sram_offsets "after the tree, placement estimate"]
 if {$sram_offset > -0.5 || $sram_offset < -1.0} {
   error [format "SRAM clock offset %.3f ns lies outside -1.0 to -0.5 ns" $sram_offset]
 }
@@ -337,28 +173,6 @@ proc clock_gate_of {inst} {
     }
     set net [[$driver findITerm A] getNet]
   }
-}
-
-proc driver_pin {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
-
-proc register_mean_arrival {} {
-  global block
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
-    set pin [get_pins [[$inst findITerm CLK] getName]]
-    if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [mean $arrivals]
 }
 
 proc port_skew {registers mean_arrival} {

@@ -15,79 +15,105 @@ set block [ord::get_db_block]
 
 # Sign-off times the slow corner with 1.12 times the extracted capacitance
 # and the fast corner with 0.88 times, so slew and capacitance are repaired
-# to 80% of their limits, and setup with a margin, against the route stage's
-# extraction. The global-route estimate reads fast-corner hold up to 0.09 ns
-# better than extraction, so the last hold misses are repaired here too.
-# Cells that neither the repair added nor resized are locked, so that only
-# new and resized cells are legalized and only their nets routed again.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_2_route.spef
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
-repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-
-proc changed {inst} {
-  global before
-  set name [$inst getName]
-  return [expr {![dict exists $before $name] ||
-                [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] ||
-                [lindex [dict get $before $name] 1] ne [$inst getLocation]}]
-}
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# to 70% of their limits, and setup with a margin, against extraction; at
+# 80% a run kept 8 pins over at slow, on nets that the repair's own
+# rerouting lengthened. The
+# global-route estimate reads fast-corner hold up to 0.09 ns better than
+# extraction, so the last hold misses are repaired here too.
+#
+# One round reads an extraction, runs REPAIRS (which return nets whose
+# wires must go besides those of changed cells), legalizes only the cells
+# that the repairs added, resized or moved, with the others locked, removes
+# the wires of every net on such a cell, and routes those nets again, with
+# antenna repair. It returns the number of changed cells.
+proc eco_round {spef repairs} {
+  global block build
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  set ::before {}
+  foreach inst [$block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
 
-# The wires of every net on an added, resized or moved cell go, since their
-# pins no longer meet the old wires; the incremental global route and the
-# detailed router route them again.
-set nets {}
-set cells 0
-foreach inst [$block getInsts] {
-  if {![changed $inst]} continue
-  incr cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
+  global_route -start_incremental
+  set extra_nets [uplevel #0 $repairs]
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "repair on extracted parasitics: $cells cells added, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
+  check_placement -verbose
 
-detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
-  -output_drc $build/reports/final_drc.rpt
-set antennas [check_antennas]
-for {set round 0} {$antennas && $round < 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  # Pins of an added, resized or moved cell no longer meet the old wires.
+  set nets {}
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![changed $inst]} continue
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set nets $net 1
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "repair on $spef: $cells cells added, resized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
+  if {!$cells && ![dict size $nets]} {
+    return 0
+  }
+
   detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
     -output_drc $build/reports/final_drc.rpt
-  set antennas [check_antennas -report_file $build/reports/final_antennas.rpt]
+  set antennas [check_antennas]
+  for {set round 0} {$antennas && $round < 3} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
+      -output_drc $build/reports/final_drc.rpt
+    set antennas [check_antennas -report_file $build/reports/final_antennas.rpt]
+  }
+  return $cells
 }
+
+proc changed {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::before $name] ||
+                [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName] ||
+                [lindex [dict get $::before $name] 1] ne [$inst getLocation]}]
+}
+
+# The SRAM clock lead, set on the placement estimate by the tree stage, is
+# tuned again on extraction (flow/sram_clock.tcl), in the first round.
+source [file join [file dirname [info script]] sram_clock.tcl]
+
+eco_round $build/6_2_route.spef {
+  report_sram_offsets "route stage's extraction"
+  set lost_taps [retune_sram_branches_extracted $::env(SRAM_CLOCK_OFFSET_FINAL)]
+  repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
+  repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set lost_taps
+}
+
 set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas]
 
 # ---------------------------------------------------------------------------
 # Fill

@@ -87,12 +87,18 @@ PORT_CLOCK_WINDOW    := 0.15
 # the target lies above the middle of the plan's 0.5 to 1.0 ns.
 SRAM_CLOCK_OFFSET    := 0.85
 
+# The finish stage tunes the lead again on the route stage's extraction, to
+# the middle of the plan's window: the tree stage's placement estimate reads
+# the registers' tree about 0.55 ns slower than extraction, and the SRAM
+# branches, mostly repeaters, much less so.
+SRAM_CLOCK_OFFSET_FINAL := 0.75
+
 TIMING_CORNERS       := slow fast
 HOLD_MARGIN          := 0.05
 
 # Repair on the routed design: slew and capacitance to (100 - margin)% of
 # their limits, and setup to this slack (ns), for sign-off's wider RC corners.
-FINAL_DRV_MARGIN     := 20
+FINAL_DRV_MARGIN     := 30
 FINAL_SETUP_MARGIN   := 0.1
 
 # Extracted parasitics read fast-corner hold up to 0.04 ns worse than the
@@ -123,5 +129,5 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   CORE_UTILIZATION CORE_ASPECT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
   CROSSING_WIDTH FLOORPLAN_VARIANT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY \
   FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  SRAM_CLOCK_OFFSET PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
+  SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS
