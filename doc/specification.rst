@@ -388,11 +388,16 @@ the ungated tree drives, through a repeater every 400 um, a buffer at the
 pin. The tap is the one whose arrival puts the pin nearest the target,
 searched within 2,000 um, since the trunk's early taps lie near the core's
 centre, and the choice is refined from fresh arrivals until every pin is
-within 0.05 ns of the target or no tap corrects it. The flow's target is
-0.85 ns early after the tree, above the middle of the window, because
-routing took 0.1 to 0.3 ns of the lead in the first full pass. The
-offset is each pin's arrival less the mean arrival of the ``clk``
-registers at the slow corner.
+within 0.05 ns of the target or no tap corrects it. The tree stage's
+target is 0.85 ns early, on the placement estimate. That estimate reads the
+registers' tree about 0.5 ns slower than extraction, while the branches are
+mostly repeaters, so after routing the lead shrank unevenly (0.38 to
+0.95 ns in run 06). The finish stage therefore moves the branches once
+more, on the route stage's extraction, to a target of 0.75 ns: a branch's
+delay is fitted over all branches as a constant plus a slope in length, and
+each branch that misses by 0.05 ns or more moves to the tap whose predicted
+arrival is nearest. The offset is each pin's arrival less the mean arrival
+of the ``clk`` registers at the slow corner.
 
 The early clock also eases hold on the macro inputs. At realistic slews
 the address and data inputs need about 1.1 ns of hold at the slow corner

@@ -21,10 +21,12 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 04   112c468  GDS, whole sign-off    0.300     0         0.012    0         0    3.39 die   04_whole_signoff.rst
 05   112c468  GDS, part sign-off     0.282     0         0.019    0         --   3.39 die   05_trial.rst
 06   112c468  GDS, whole sign-off    0.143     0         0.017    0         0    3.39 die   06_second_pass.rst
+07   112c468  GDS, whole sign-off    0.245     0         0.020    0         0    3.39 die   07_sram_retune.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
 
-The WNS, TNS, hold and DRC of runs 03 to 06 are the sign-off command's, on
+The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
 extracted parasitics at its slow (setup) and worst (hold) corner; run 05
-left DRC out. Runs 04, 05 and 06 built the flow of commits ``af60bcc``,
-``b33f614`` (with run 04's SRAM clock branches) and ``dc61ad3``. The area of run 01 is the
+left DRC out. Runs 04 to 07 built the flow of commits ``af60bcc``,
+``b33f614`` (with run 04's SRAM clock branches), ``dc61ad3`` and
+``5bda000``. The area of run 01 is the
 synthesized cell and macro area.
