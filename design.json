@@ -52,7 +52,7 @@
       "+test=lanes +seed=1",
       "+test=resets +seed=1",
       "+test=reg_resets +seed=1",
-      "+test=reg_resets +seed=3 +period_ns=400",
+      "+test=reg_ratios +seed=3",
       "+test=downlink +seed=1",
       "+test=registers +seed=1"
     ]

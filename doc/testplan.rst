@@ -91,9 +91,13 @@ Run                                             What it checks                  
                                                 and the final value of a write must be the new one, or the
                                                 reset value if the acknowledge came within three cycles of
                                                 ``rst_n``
-``+test=reg_resets +seed=3 +period_ns=400``     the same with ``clk`` at 400 ns, ten times slower than      8.1, 8.2, 8.3
-                                                ``reg_clk``. A read then takes 51 ``reg_clk`` cycles, and
-                                                each reset alone comes in every one of them
+``+test=reg_ratios +seed=3``                    the same, each time from power-on, with ``clk`` at 60, 97,   8.1, 8.2, 8.3
+                                                250 and 400 ns and at one period drawn from the seed
+                                                between 7.1428 and 400 ns, evenly in the logarithm of the
+                                                ratio. Each ``reg_rst_n`` lasts the minimum of section 8.3
+                                                in both clocks. At 400 ns a read takes about 51
+                                                ``reg_clk`` cycles, and each reset alone comes in every
+                                                one of them
 ``+test=downlink +seed=1``                      ``dl_out`` two cycles after ``dl_in``, through a long       9
                                                 ``rst_n`` and four short ones
 ``+test=registers +seed=1``                     ``ID``, reset values, reserved bits, ``NEXT_MAP`` width,    6.1, 6.2, 6.3
