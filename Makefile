@@ -73,7 +73,7 @@ $(BUILD_DIR)/reports/synth_units.txt: $(STAMPS)/synth.sha
 # ---------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/1_synth.v
-FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_UTILIZATION) $(CORE_ASPECT) $(MACRO_HALO) $(MACRO_CHANNEL) \
+FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(MACRO_CHANNEL) \
   $(CAPTURE_ROWS) $(SWITCH_STRIP) $(CROSSING_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(TAPS) $(DONT_USE_CELLS) $(FLOORPLAN_VARIANT)
 

@@ -199,11 +199,16 @@ following table.
        which is then not performed. Found by the testbench at those
        periods; the functional ratio and a 400 ns ``clk`` pass.
      - moderate
-     - None yet. The interface document limits the register port to the
-       verified ratios (section 8.1). A fix needs an acknowledge that names
-       the request it answers.
-     - Open. ``test=reg_resets`` at 7.1428 ns and at 400 ns; the failing
-       periods are not in the run list, which holds twelve runs.
+     - Fixed in the RTL after freeze. The ``clk`` side returns an engaged
+       level (request seen, access running or acknowledge held) on its own
+       synchronizer, and no request is taken until it is seen low.
+       ``reg_rst_n`` lasts at least 3 ``clk`` cycles as well as 4
+       ``reg_clk`` cycles, so the engaged level of an abandoned access is
+       high before the reset ends (interface, sections 8.2 and 8.3).
+     - Closed. ``test=reg_ratios`` (``clk`` at 60, 97, 250 and 400 ns and one
+       period drawn per seed) passes, and failed on the old RTL; seeds 4 to
+       27 of the same run pass on the fixed RTL and all failed on the old
+       one (``runs/08_register_port.rst``).
    * - 16
      - Acknowledge after ``rst_n``. The ``reg_clk`` side learns of ``rst_n``
        only through the acknowledge level, so an access performed just

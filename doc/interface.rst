@@ -336,13 +336,10 @@ high. The next request may be raised once ``reg_ack`` is low.
 
 The access is performed in the ``clk`` domain. From ``reg_req`` high to
 ``reg_ack`` high takes about 4 ``reg_clk`` cycles plus 8 ``clk`` cycles, and
-the port carries about one access every 8 ``reg_clk`` cycles. The
-handshake is specified for the functional clocks (``clk`` at 140 MHz,
-``reg_clk`` at 25 MHz) and for ``clk`` ten times slower than ``reg_clk``,
-as in a slow test setup. At some ratios between these (``clk`` periods of
-60 to 250 ns were seen) a request taken in the first cycles after
-``reg_rst_n`` can be answered by the acknowledge of the abandoned access,
-so the block must not be run there.
+the port carries about one access every 8 ``reg_clk`` cycles at the
+functional clocks. The handshake holds at any ratio of the two clocks. It
+is tested with ``clk`` periods from 7.1428 ns to 400 ns (``reg_clk`` at
+40 ns), among them 60, 97 and 250 ns and one period drawn per seed.
 
 8.2 Resets and the register port
 --------------------------------
@@ -368,7 +365,8 @@ Event                             Outcome
 ``reg_rst_n`` alone, in flight    ``reg_ack`` low, the request is abandoned; an access already begun in
                                   ``clk`` completes, so a register or map entry holds either its old or
                                   its new value; with ``reg_req`` still high it is taken again as new
-                                  and may be performed a second time
+                                  once the ``clk`` side has ended that access, and may be performed a
+                                  second time
 both together                     as ``rst_n`` alone, with no request pending
 ================================  ===========================================================
 
@@ -377,19 +375,43 @@ an access is never performed while the ``clk`` domain is in reset. The
 ``reg_clk`` side learns of ``rst_n`` only through the acknowledge level and
 its two-stage synchronizer, so an acknowledge already on its way when
 ``rst_n`` falls can still arrive, as the table states. ``reg_ack`` stays
-low while ``reg_rst_n`` is low. After ``reg_rst_n`` is released, a high
-``reg_req`` is taken as a new request once the ``clk`` side has dropped the
-acknowledge of any abandoned access. A host that keeps ``reg_req`` high
-through either reset is therefore always acknowledged in the end.
+low while ``reg_rst_n`` is low. A host that keeps ``reg_req`` high through
+either reset is always acknowledged in the end.
+
+Besides the acknowledge, the ``clk`` side returns an engaged level. It is
+high while the ``clk`` side sees the request level high, performs an
+access or holds its acknowledge, and it crosses to ``reg_clk`` on its own
+two-stage synchronizer. A new request is taken only when both the
+acknowledge and the engaged level are seen low. After ``reg_rst_n`` is
+released, a request abandoned by the reset may still be performed in
+``clk``. Its engaged level is already high when the reset ends, because
+``reg_rst_n`` lasts at least three ``clk`` cycles, and it stays high until
+that access has ended and the ``clk`` side has seen the request level low.
+The acknowledge of an abandoned access therefore never answers a later
+request, at any ratio of the two clocks.
 
 8.3 Minimum reset lengths
 -------------------------
 
-``rst_n`` must be low for at least 4 ``clk`` cycles (28.6 ns), and
-``reg_rst_n`` for at least 4 ``reg_clk`` cycles (160 ns). Both are
-asserted asynchronously, so the minimum covers the reset pulse width of
-the flip-flops and both synchronizer stages. In ``test_mode`` the resets
-reach the flip-flops straight from the pins.
+Each reset has a minimum length in both clocks, given in the following
+table. Where two figures are given, the longer one applies.
+
+=============  ==============  ===========  ====================  ===================
+Reset          ``reg_clk``     ``clk``      functional clocks     ``clk`` at 400 ns
+=============  ==============  ===========  ====================  ===================
+``rst_n``      none            4 cycles     28.6 ns               1.6 us
+``reg_rst_n``  4 cycles        3 cycles     160 ns                1.2 us
+=============  ==============  ===========  ====================  ===================
+
+``rst_n`` clears no ``reg_clk`` flop, so it needs no length in ``reg_clk``
+cycles. After ``rst_n`` the map clear holds every access off for 256
+``clk`` cycles, and the ``reg_clk`` side sees the engaged level high again
+long before an access can start. ``reg_rst_n`` must outlast three ``clk``
+cycles so that an abandoned request that the ``clk`` side has already
+sampled raises the engaged level before the ``reg_clk`` side leaves reset.
+Both resets are asserted asynchronously, so the minimum also covers the
+reset pulse width of the flip-flops and both synchronizer stages. In
+``test_mode`` the resets reach the flip-flops straight from the pins.
 
 9 Downlink bus
 ==============

@@ -611,6 +611,10 @@ freeze on, the bench's coverage (90% of lines and branches) and its mutants
 are judged on every landing.
 
 After the freeze an RTL change needs a reason from a report, a review or a
-failing test, and the change and its reason are recorded in ``runs/``. The
+failing test, and the change and its reason are recorded in ``runs/``.
+One such change followed. The register port gained an engaged level from
+``clk`` to ``reg_clk`` (three flops), because the bench run
+``test=reg_ratios`` failed at ``clk`` periods of 97 and 76 ns (design
+review finding 15, ``runs/08_register_port.rst``). The
 two functional changes of section 10 follow as ECOs on the routed
 database, each with its changed RTL.

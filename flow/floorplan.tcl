@@ -96,8 +96,8 @@ remove_buffers
 # Outline
 # ---------------------------------------------------------------------------
 
-# Core area is the cell and macro area over the starting utilization, with
-# every flop already counted as the scan flop that scan.tcl swaps in.
+# Cell and macro area, with every flop already counted as the scan flop
+# that scan.tcl swaps in, for the starting utilization
 set cell_area   0.0
 set macro_area  0.0
 set scan_growth 0.0
@@ -125,12 +125,10 @@ set site_width 0.48
 set row_height 3.78
 set margin_x   10.08
 set margin_y   11.34
-set utilization $::env(CORE_UTILIZATION)
-set aspect      $::env(CORE_ASPECT)
-
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from 46% starting utilization on a
+# 1.5:1 core, and it is kept as a reserved figure whatever the netlist.
+set core_width  $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 
 # No ring: the TopMetal1 straps are the block's supply pins, and the chip's
 # TopMetal2 grid lands on them. The margin only gives the pins room.

@@ -25,6 +25,7 @@ module register_port (
 
   logic        request_level;
   logic        acknowledge_level;
+  logic        engaged;
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_wdata;
@@ -39,6 +40,7 @@ module register_port (
   logic [15:0] address_in;
   logic [31:0] wdata_in;
   logic        acknowledge_seen;
+  logic        engaged_seen;
   logic [1:0]  settle;
   logic        take_request;
   logic        raise_ack;
@@ -66,9 +68,21 @@ module register_port (
     .q     (acknowledge_seen)
   );
 
-  // No request is taken until the acknowledge synchronizer has filled after
-  // reset, because its reset value would otherwise pass for a low acknowledge.
-  assign take_request    = request_in & ~request_level & ~reg_ack & ~acknowledge_seen & settle[1];
+  sync_cell engaged_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (engaged),
+    .q     (engaged_seen)
+  );
+
+  // No request is taken until both synchronizers have filled after reset,
+  // because their reset values would otherwise pass for an idle clk side.
+  // A request abandoned by reg_rst_n may still be performed in clk. Since
+  // reg_rst_n lasts at least three clk cycles, engaged is already high when
+  // the reset ends, and it stays high until that access has ended and the
+  // low request level has been seen, so its acknowledge answers no later
+  // request.
+  assign take_request    = request_in & ~request_level & ~reg_ack & ~acknowledge_seen & ~engaged_seen & settle[1];
   assign raise_ack       = request_level & acknowledge_seen & ~reg_ack;
   assign release_request = reg_ack & ~request_in;
 
@@ -127,8 +141,10 @@ module register_port (
       access_start      <= 1'b0;
       busy              <= 1'b0;
       acknowledge_level <= 1'b0;
+      engaged           <= 1'b0;
     end else begin
       access_start <= take_access;
+      engaged      <= request_seen | busy | acknowledge_level;
       if (take_access) begin
         busy <= 1'b1;
       end else if (access_done) begin

@@ -22,6 +22,7 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 05   112c468  GDS, part sign-off     0.282     0         0.019    0         --   3.39 die   05_trial.rst
 06   112c468  GDS, whole sign-off    0.143     0         0.017    0         0    3.39 die   06_second_pass.rst
 07   112c468  GDS, whole sign-off    0.245     0         0.020    0         0    3.39 die   07_sram_retune.rst
+08   --       bench, register port   --        --        --       --        --   --         08_register_port.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on

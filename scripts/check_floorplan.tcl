@@ -43,8 +43,8 @@ foreach inst [[[$start_db getChip] getBlock] getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $cells / $core_area}]
-verdict [expr {abs($utilization - 46.0) <= 1.0 && $::env(CORE_UTILIZATION) == 0.46}] \
-  "starting utilization 46 +-1 %" [format "%.2f %% (setting %s)" $utilization $::env(CORE_UTILIZATION)]
+verdict [expr {abs($utilization - 46.0) <= 1.0}] \
+  "starting utilization 46 +-1 %" [format "%.2f %% (outline %s by %s um)" $utilization $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
 
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict [expr {abs($aspect / 1.5 - 1.0) <= 0.01}] "aspect 1.5 +-1 %, east-west long" \
