@@ -19,6 +19,13 @@ cannot close, moderate when it breaks a timing figure or a stated
 constant, and minor when it gives a false flag. Bench runs are named by
 their test plusarg (``test=NAME``) and are run with several seeds.
 
+The register port fix of finding 15 was reviewed the same way after the
+RTL freeze. A reader given only the interface document and the
+specification worked its reset cases through, edge by edge, with ``clk``
+at 7.1428, 97 and 400 ns. Findings 17 to 20 came from that review. Each
+was a case that the documents left open, and each was settled by reading
+the RTL and stating its behaviour in the interface document.
+
 2 Findings
 ==========
 
@@ -219,3 +226,49 @@ following table.
        know the outcome reads the entry back after a ``clk`` reset.
      - ``test=reg_resets``, which accepts the reset value only for an
        acknowledge within three cycles of ``rst_n``.
+   * - 17
+     - Request taken before the engaged level is seen. Read from the
+       documents alone, the first ``reg_clk`` edge after ``reg_rst_n`` sees
+       the reset value 0 of the engaged synchronizer. With ``clk`` at
+       400 ns and the reset falling while an access runs, a new request is
+       then taken and answered by the abandoned access, and is never
+       performed.
+     - serious (documents)
+     - The RTL takes no request in the first two ``reg_clk`` cycles after
+       its reset is released, while both synchronizers fill. The interface
+       now states this, the edge at which the engaged level rises, and the
+       margin left by the 3-cycle ``clk`` minimum (section 8.2).
+     - ``test=reg_ratios``, ``reg_rst_n`` in each ``reg_clk`` cycle of a
+       transfer at 60, 97, 250 and 400 ns.
+   * - 18
+     - Fields of an abandoned access. If ``reg_rst_n`` cleared the field
+       registers, a ``clk`` capture just after the reset could mix old and
+       cleared bits, and a write of 3 to ``NEXT_MAP`` could land as 1 or 2.
+     - moderate (documents)
+     - The field registers have no reset and load only when a request is
+       taken, so the capture always sees one request's fields. Stated in
+       the interface (section 8.2).
+     - ``test=reg_resets`` and ``test=reg_ratios``, which read back every
+       write held through a reset.
+   * - 19
+     - Request seen during the map clear. After a ``rst_n`` of 4 ``clk``
+       cycles at 7.1428 ns, the ``clk`` side sees the level of a request
+       already acknowledged before the reset. If it stored that request,
+       the write would be performed after the clear, against the promise
+       that the reset undoes it.
+     - moderate (documents)
+     - No request is stored during the clear. An access is performed only
+       if its level is still high when the clear ends. Stated in the
+       interface (section 8.2).
+     - ``test=reg_resets``, ``rst_n`` in each ``reg_clk`` cycle of a
+       transfer, which accepts the reset value only for an acknowledge
+       within three cycles of ``rst_n``.
+   * - 20
+     - Read data after ``rst_n``. A read acknowledged up to three
+       ``reg_clk`` cycles after ``rst_n`` could return zero if ``rst_n``
+       cleared the read data register.
+     - minor (documents)
+     - The read data register has no reset, so the read returns what its
+       access read. Stated in the interface (section 8.2).
+     - ``test=reg_resets``, ``ID`` read across ``rst_n`` in each
+       ``reg_clk`` cycle, which must return the ``ID`` value.

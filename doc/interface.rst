@@ -382,13 +382,33 @@ Besides the acknowledge, the ``clk`` side returns an engaged level. It is
 high while the ``clk`` side sees the request level high, performs an
 access or holds its acknowledge, and it crosses to ``reg_clk`` on its own
 two-stage synchronizer. A new request is taken only when both the
-acknowledge and the engaged level are seen low. After ``reg_rst_n`` is
-released, a request abandoned by the reset may still be performed in
-``clk``. Its engaged level is already high when the reset ends, because
-``reg_rst_n`` lasts at least three ``clk`` cycles, and it stays high until
-that access has ended and the ``clk`` side has seen the request level low.
-The acknowledge of an abandoned access therefore never answers a later
-request, at any ratio of the two clocks.
+acknowledge and the engaged level are seen low. An acknowledge that comes
+while no request of the port's own is outstanding is ignored.
+
+The request level is sampled by a two-stage synchronizer in ``clk``. An
+access starts in the cycle after the second stage reads high, unless the
+map clear is running, and the engaged level rises at the second ``clk``
+edge after the first stage sampled the request. A request seen while the
+map clear runs is not stored: it is performed only if its level is still
+high when the clear ends. The access takes ``reg_wr``, ``reg_addr`` and
+``reg_wdata`` from field registers that load only when the ``reg_clk``
+side takes a request and have no reset, so an access begun in ``clk``
+always uses the fields of one request. The read data register in ``clk``
+has no reset either, so a read acknowledged after ``rst_n`` returns the
+data that its access read.
+
+After ``reg_rst_n`` is released, a request abandoned by the reset may
+still be performed in ``clk``. The last ``clk`` edge that can sample the
+abandoned request level comes no later than the reset, so its engaged
+level is high two ``clk`` cycles after the reset falls. ``reg_rst_n`` lasts
+at least three ``clk`` cycles, which leaves one ``clk`` cycle of margin
+before the ``reg_clk`` reset synchronizer even begins to release. The
+``reg_clk`` side then takes no request in the first two ``reg_clk`` cycles
+after its reset is released, while the acknowledge and engaged
+synchronizers fill from their reset value of zero. The engaged level stays
+high until the abandoned access has ended and the ``clk`` side has seen
+the request level low. The acknowledge of an abandoned access therefore
+never answers a later request, at any ratio of the two clocks.
 
 8.3 Minimum reset lengths
 -------------------------
@@ -443,4 +463,65 @@ lane delivers into a full queue                  the new sample is lost, ``OVERF
 lane empty at its slot                           zero sample, ``UNDERFLOW`` set (armed lanes)
 register access during the map clear             performed after the clear
 either reset during an access                    section 8.2
+===============================================  ============================================================
+
+11 ECO revisions
+================
+
+Two later revisions of the block change the output format and use
+``CONTROL`` bit 1. Every port, register and rule above holds for them
+except as stated here. The revisions are listed in the following table.
+
+=============  ========================================  ====================================  ================
+Revision       ``CONTROL`` bit 1                         ``out_I``, ``out_Q`` of a slot        Range
+=============  ========================================  ====================================  ================
+base           reserved, reads 0                         truncated, section 4.3                -4,096 to 4,095
+rounding       reserved, reads 0                         rounded, section 11.1                 -4,095 to 4,095
+hop guard      ``HOP_GUARD``, RW, reset 0                rounded, zero in a muted frame        -4,095 to 4,095
+=============  ========================================  ====================================  ================
+
+The hop-guard revision holds the rounding change as well.
+
+11.1 Output format with rounding
+--------------------------------
+
+In the rounding and hop-guard revisions the output of an enabled slot is::
+
+    out_I = ssat_13( rne( X_I · G / 2^14 ) )
+    out_Q = ssat_13( rne( X_Q · G / 2^14 ) )
+
+``rne`` rounds to the nearest integer, and a value exactly halfway between
+two integers to the even one (2.5 gives 2, -3.5 gives -4). ``ssat_13``
+clamps to -4,095 to 4,095, so the code 0x1000 never appears in either
+component. A disabled slot is zero.
+
+11.2 Hop guard
+--------------
+
+In the hop-guard revision, ``CONTROL`` holds ``HOP_ENABLE`` in bit 0
+(reset 1) and ``HOP_GUARD`` in bit 1 (reset 0), and its other bits read
+zero. Both bits are written by every write to ``CONTROL``.
+
+Let frame ``f`` be an output frame to which a hop applies (section 5.3).
+If ``HOP_GUARD`` is set at cycle ``E_f - H + 2``, every slot of frame ``f``
+is muted. A muted slot has ``out_data`` zero. ``out_valid``, ``out_frame``,
+``out_port`` and ``out_slot`` are unchanged, so the stream keeps the timing
+of section 5. A frame to which no hop applies is never muted.
+
+The cases in which a request meets the guard are listed with their outcome
+in the following table.
+
+===============================================  ============================================================
+Case                                             Outcome
+===============================================  ============================================================
+hop to the map that is already active            a hop, so its frame is muted
+strobe while ``HOP_ENABLE`` is clear             no hop, no mute
+``CONTROL`` written in mid-frame                 the value at ``E_f - H + 2`` decides frame ``f``; a frame
+                                                 in flight is neither muted nor released by the write
+hops at consecutive boundaries                   each mutes its own frame, so the muted frames follow on
+                                                 without a gap
+``rst_n`` during a muted frame                   the output stops (section 5.1); ``HOP_GUARD`` reads 0
+                                                 after it, and no frame is muted unless it is set again
+``reg_rst_n`` alone during a muted frame         the frame stays muted and ``HOP_GUARD`` keeps its value
+both resets during a muted frame                 as ``rst_n`` alone
 ===============================================  ============================================================

@@ -256,9 +256,49 @@ core width, 1.5 times the height, rounded      2,260 um             estimate
 =============================================  ===================  ===========
 
 At ``TAPS`` = 10 the block has 16 macros (791,816 um2) and a core about 8%
-larger. The outline is recomputed once ``TAPS`` is chosen.
+larger.
 
-5.2 Regions
+The first synthesis chose ``TAPS`` = 6, with 12 macros. The outline was
+then computed once by the same rule from the netlist of the RTL freeze
+(769,039 um2 of cells, 162,265 um2 of scan growth for 11,179 flops and
+593,862 um2 of macros, ``runs/07_sram_retune.rst``): a core of 2,230.08 um
+by 1,485.54 um (aspect 1.5012) and a die of 2,250.24 um by 1,508.22 um,
+3.394 mm2. The outline is reserved at these figures, and the floorplan
+takes them as fixed settings. The starting utilization is still measured
+on every run and must stay within 46% +-1%.
+
+5.2 Planned size
+----------------
+
+The planned size at ``TAPS`` = 6 replaces the estimate of about 31,000
+cells and 14 macros. The count per unit in the following table comes from
+a hierarchical synthesis of the RTL with the register port fix
+(``make units``), in which no logic is shared across units. The flat
+synthesis that the flow uses shares and removes logic across the units,
+and gives 34,132 cells (run 07), about 15% fewer. The FFT holds 55% of
+the cells and 79% of the flops, most of them in its delay lines.
+
+=========================  =======  ======  ======  =============
+Unit                       Cells    Flops   Macros  Area um2
+=========================  =======  ======  ======  =============
+``u_fft32_sdf``            22,417   8,882   0       557,537
+``u_polyphase_mac``        8,145    280     0       86,084
+``u_slot_switch``          4,375    358     2       51,315
+``u_input_sequencer``      1,633    669     0       42,743
+``u_coefficient_rom``      1,184    94      0       13,451
+``u_tap_delay_line``       721      200     6       13,713
+``u_register_port``        707      226     0       14,726
+``u_map_store``            449      99      4       7,709
+``u_downlink_pipe``        421      420     0       20,583
+``u_control_registers``    309      44      0       4,162
+other                      58       8       0       675
+total, hierarchical        40,419   11,280  12      812,697
+total, flat                34,132   --      12      --
+=========================  =======  ======  ======  =============
+
+The block is therefore planned at about 34,000 cells and 12 macros.
+
+5.3 Regions
 -----------
 
 The regions follow the data flow from west to east. Coordinates are in um,
@@ -302,7 +342,7 @@ logic (about 52,700 um2, estimate) fills the strip's 124,900 um2 to about
 At an odd ``TAPS`` the bank row without a partner gets a channel of its own
 facing the MAC.
 
-5.3 Macros, halos and channels
+5.4 Macros, halos and channels
 ------------------------------
 
 Every macro keeps a halo of at least 20 um to standard cells. The channel
@@ -315,7 +355,7 @@ One alternative floorplan, with the tap banks in edge rows north and
 south, is compared with this one at global placement and global routing.
 Only the router's overflow decides between them.
 
-5.4 Pins
+5.5 Pins
 --------
 
 The pins are placed by edge as in the following table. Their layers and
@@ -334,7 +374,7 @@ south    ``hop_strobe``, ``reg_*``, ``clk``, ``rst_n``, ``reg_clk``,    122    c
          ``scan_out[15:0]``
 =======  =============================================================  =====  ================================
 
-5.5 Crossing channel
+5.6 Crossing channel
 --------------------
 
 The macros block Metal1 to Metal4, so the 210-bit downlink bus crosses the
@@ -550,13 +590,19 @@ The clock-domain crossing check of sign-off confirms that these are the
 only crossings. The block is closed flat as one level, so there is no
 hierarchy to time flat.
 
-10 Late changes designed in
-===========================
+10 Late changes
+===============
 
 Two functional changes follow netlist freeze as ECOs on the routed
-database. The clock tree, macros, pins and power grid stay frozen. The
-changes and the points designed in for them are listed in the following
-table.
+database, each as a revision of the block. The rounding revision changes
+the output format. The hop-guard revision adds the hop guard on top of the
+rounding revision. The clock tree, macros, pins and power grid stay frozen.
+
+10.1 Points designed in
+-----------------------
+
+The changes and the points designed in for them are listed in the
+following table.
 
 =============  ==========================================  ============  ==================================================
 ECO            Change                                      Size (est.)   Designed in
@@ -598,6 +644,131 @@ placed cells moved                                 at most 1% (about 310 at 31,0
 new flops                                          join existing clock leaves and scan chains
 proof                                              equivalent to the ECO's changed RTL
 =================================================  =====================================
+
+10.2 Rounding revision
+----------------------
+
+Let ``P`` be the 28-bit signed product of one component of the source
+sample (16 bits) and the unsigned gain (12 bits), ``k = floor(P / 2^14)``
+the kept bits 27:14, ``g`` the guard bit 13 and ``s`` the sticky bit, the
+OR of bits 12 to 0. Each component of a routed slot is::
+
+    r   = k + (g AND (s OR k[0]))
+    out = min( max( r, -4095 ), 4095 )
+
+``r`` is ``P / 2^14`` rounded to the nearest integer, with a tie going to
+the even one. The output range is -4,095 to 4,095 for I and Q alike, so
+the code -4,096 (0x1000) is never sent. A disabled slot is still sent as
+zero. Latency, output timing, registers and every other behaviour are those
+of the base design.
+
+Some values of ``P / 2^14`` and their outputs are given in the following
+table.
+
+============================  ============  ==========  ===================================
+``P / 2^14``                  Truncation    Rounding    Note
+============================  ============  ==========  ===================================
+2.5                           2             2           tie, to even
+3.5                           3             4           tie, to even
+-2.5                          -3            -2          tie, to even
+-3.5                          -4            -4          tie, to even
+2.5 + 2^-14                   2             3           just above a tie
+2.5 - 2^-14                   2             2           just below a tie
+-2.5 - 2^-14                  -3            -3          just above a tie in magnitude
+4,095.5                       4,095         4,095       rounds to 4,096, clamped
+-4,095.5                      -4,096        -4,095      rounds to -4,096, clamped
+-4,096                        -4,096        -4,095      clamped
+8,189.5 (32,767 x 0xFFF)      4,095         4,095       clamped
+============================  ============  ==========  ===================================
+
+The change lies in the next-state logic of the output register
+``u_slot_switch.out_data`` alone. That logic reads the product registers
+``kept_i``, ``kept_q``, ``guard_i``, ``guard_q``, ``sticky_i`` and
+``sticky_q`` and keeps the load enable ``valid_6``. No flop is added and no
+other register changes.
+
+10.3 Hop-guard revision
+-----------------------
+
+The hop-guard revision holds the rounding revision and adds the hop guard.
+``CONTROL`` bit 1 is ``HOP_GUARD`` (read and write, reset 0). A hop is
+taken at a map boundary when a hop is pending there, with the rule of the
+interface document (section 5.3). Let frame ``f`` be the output frame that
+such a hop applies to, the first frame sent on the new map. If
+``HOP_GUARD`` is set at cycle ``E_f - H + 2``, the cycle at which
+``NEXT_MAP`` is taken, all 256 slots of frame ``f`` are muted. A muted slot
+is sent as a disabled one, with I and Q zero. ``out_valid``, ``out_frame``,
+``out_port`` and ``out_slot`` keep the timing and values of the base
+design, and the frame before ``f`` and the frames after it are sent as
+usual unless a hop of their own mutes them.
+
+The outcome of each case is given in the following table.
+
+=========================================  =====================================================================
+Case                                       Outcome
+=========================================  =====================================================================
+hop with ``HOP_GUARD`` set                 frame ``f`` muted, all 256 slots
+hop to the map already active              a hop all the same, frame ``f`` muted
+strobe with ``HOP_ENABLE`` clear           no hop, no frame muted
+``HOP_GUARD`` set in mid-frame             frames whose boundary has passed are sent as usual; the next hop
+                                           mutes its frame
+``HOP_GUARD`` cleared in a muted frame     the frame stays muted to slot 255; the next hop mutes nothing
+``HOP_GUARD`` written near a boundary      the value at ``E_f - H + 2`` decides, as for ``NEXT_MAP``
+hop whose boundary falls in a muted        each hop mutes its own frame, so hops at consecutive boundaries
+frame (back-to-back hops)                  mute consecutive frames; a mute never starts or ends inside a frame
+``rst_n`` in a muted frame                 output stops as after any ``rst_n``; ``HOP_GUARD`` and the mute are
+                                           cleared; frame 0 after the reset is muted only if ``HOP_GUARD`` is
+                                           set again and a hop is taken at its boundary
+``reg_rst_n`` alone in a muted frame       no effect on the ``clk`` domain: the frame stays muted and
+                                           ``HOP_GUARD`` keeps its value
+both resets in a muted frame               as ``rst_n`` alone
+=========================================  =====================================================================
+
+The guard adds three flops in the ``clk`` domain, listed in the following
+table. Each is reset to 0 asynchronously by the ``clk`` domain reset
+(``rst_n`` through ``u_clk_reset_sync``, or the pin in ``test_mode``) and
+never by ``reg_rst_n``.
+
+==================================  ===================================================================
+Flop                                Function
+==================================  ===================================================================
+``u_control_registers.hop_guard``   ``CONTROL`` bit 1, written with ``HOP_ENABLE``
+``u_slot_switch.hop_taken``         set for one cycle after a boundary at which a hop is taken with
+                                    ``HOP_GUARD`` set
+``u_slot_switch.mute_frame``        loaded from ``hop_taken`` in the cycle after each boundary
+                                    (``map_first``), and held for the frame
+==================================  ===================================================================
+
+``mute_frame`` clears the entry select of every slot of the frame, so the
+slot's gain and enable read as zero and the product is zero. The mute acts
+on the map capture stage, away from the format stage, and the page reads
+go on as before. The hop strobe, ``hop_pending`` and ``HOP_GUARD`` come from
+the control corner, so ``hop_taken`` gives them a cycle of their own to
+cross to the switch strip. Besides the three new flops, the next-state
+logic of ``u_slot_switch.entry_select`` (4 bits) and of
+``u_control_registers.access_rdata`` bit 1 changes. The ports of
+``slot_switch`` gain ``hop_pending`` and ``hop_guard``, and
+``control_registers`` gains the output ``hop_guard``.
+
+10.4 Building the revisions
+---------------------------
+
+The frozen ``rtl/`` and ``tb/`` stay as they are, so make rebuilds the base
+database from them. Each revision is a unified diff against the repository
+root for ``rtl/``, ``tb/`` and ``design.json``. ``eco/rounding/rounding.patch``
+applies to the frozen sources, and ``eco/hop_guard/hop_guard.patch``
+applies on top of it. ``scripts/eco_apply.sh`` copies ``rtl/``, ``tb/``,
+``model/``, ``tests/`` and ``design.json`` into a build folder and applies
+the chain of the revision with ``patch -p1``. It stops when a hunk fails or
+needs fuzz. ``make eco-bench ECO=rounding`` or ``ECO=hop_guard`` builds that
+copy under ``build/eco/<revision>/src`` and runs the bench and coverage
+checks of sign-off on it.
+
+The reference model takes the rounding revision as an option
+(``route(..., rounding=True)``), and truncation stays the default.
+``tests/make_cases.py`` writes the expected output of the rounding
+revision into ``tests/cases/`` beside the base files, which stay as they
+were.
 
 11 RTL freeze
 =============

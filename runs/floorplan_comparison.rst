@@ -9,7 +9,7 @@ Floorplan comparison: planned tap block and edge rows
 1 What was compared
 ===================
 
-The design specification (section 5.3) compares one alternative floorplan
+The design specification (section 5.4) compares one alternative floorplan
 with the planned one at global placement and global routing, and only the
 router's overflow decides. The tap banks converge 144 bits of read data
 (``TAPS`` = 6) on the multipliers, so the tap block is where the two
