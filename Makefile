@@ -170,9 +170,10 @@ $(BUILD_DIR)/reports/clocks_$(CLOCK_STAGE)_%.txt: scripts/report_clocks.tcl FORC
 # Routing
 # ---------------------------------------------------------------------------
 
-ROUTE_INPUTS := flow/route.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_3_cts.odb
+ROUTE_INPUTS := flow/route.tcl flow/routed.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_3_cts.odb
 ROUTE_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN_ROUTE) $(MIN_ROUTING_LAYER) \
-  $(MAX_ROUTING_LAYER) $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(DROUTE_END_ITER) $(RCX_RULES)
+  $(MAX_ROUTING_LAYER) $(ADJUST_METAL2) $(ADJUST_METAL3) $(ADJUST_UPPER) $(DROUTE_END_ITER) $(RCX_RULES) \
+  $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST)
 
 route: $(BUILD_DIR)/6_2_route.odb
 
@@ -186,9 +187,21 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
 # Finish and sign-off
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS := flow/finish.tcl flow/sram_clock.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
-FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(SRAM_CLOCK_OFFSET_FINAL) $(DROUTE_END_ITER) \
-  $(FILL_CELLS) $(RCX_RULES) $(SC_GDS) $(SRAM_GDS)
+FINISH_INPUTS := flow/finish.tcl flow/routed.tcl flow/sram_clock.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
+FINISH_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(SRAM_CLOCK_OFFSET_FINAL) $(DROUTE_END_ITER) \
+  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER)
+
+$(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
+	$(call stamp,$(FINISH_INPUTS),$(FINISH_VALUES))
+
+$(BUILD_DIR)/6_1_final.odb: $(STAMPS)/finish.sha
+	$(call run,6_1_finish,$(CORNERED) flow/finish.tcl)
+
+# The last repair round reads the finish stage's extraction in a session of
+# its own and writes the final views.
+FINAL_INPUTS := flow/repair.tcl flow/routed.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_1_final.odb
+FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FINAL_DRV_MARGIN) $(DROUTE_END_ITER) \
+  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(SC_GDS) $(SRAM_GDS)
 
 final: $(BUILD_DIR)/6_final.gds
 
@@ -196,7 +209,7 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VALUES))
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
-	$(call run,6_final,$(CORNERED) flow/finish.tcl)
+	$(call run,6_final,$(CORNERED) flow/repair.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.gds ;
 
@@ -206,14 +219,25 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
 	  -rd png=$@ -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp)
 
-# Every stage to GDS, the clock tables of the final database, the whole
-# sign-off run, then the project's own checks, which run even when sign-off
-# fails. The target fails if either does. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# Every stage to GDS and the clock tables of the base, then the base's
+# whole sign-off run beside both ECO revisions and their sign-off, the
+# hand-off views of the base and of the revision with both ECOs, and the
+# project's own checks, which run even when sign-off fails. The target fails
+# if any part does. SIGNOFF_ARGS=--record writes the figures of every
+# configuration to runs/signoff.csv.
 signoff: final picture
 	$(MAKE) clocks CLOCK_STAGE=6_final
-	status=0; signoff run signoff/$(DESIGN).toml -D layout=$(BUILD_DIR) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=$$?; \
-	  $(MAKE) -k checks || status=1; exit $$status
+	status=0; \
+	{ signoff run signoff/$(DESIGN).toml -D layout=$(BUILD_DIR) -j $(NUM_THREADS) $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff_base.log 2>&1; echo $$? > $(LOGS)/signoff_base.status; } & \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
+	wait; cat $(LOGS)/signoff_base.log; \
+	[ "$$(cat $(LOGS)/signoff_base.status)" = 0 ] || status=1; \
+	$(MAKE) -k checks check-abstract || status=1; \
+	$(MAKE) -k check-abstract BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -237,3 +261,6 @@ clean-flow:
 
 include flow/checks.mk
 include flow/ci.mk
+include flow/eco_bench.mk
+include flow/eco.mk
+include flow/handoff.mk

@@ -14,46 +14,56 @@ on two register stages. It is closed flat, as one level, in IHP SG13G2 at
 140 MHz. Its ports and registers are given in the interface document, and
 its floorplan, clocks and timing in the design specification.
 
-1 Outline and pins
-==================
+1 Outline, pins and placement
+=============================
 
-The block is a rectangle of aspect 1.5:1, long east-west. The planning
-estimate of the core is 2,260 um by 1,505 um (design specification,
-section 5.1). The floorplan run fixes the outline and the pin positions,
-and the LEF abstract carries them.
+The block is a rectangle of 2,250.24 um by 1,508.22 um, long east-west,
+with its origin at the south-west corner. The LEF abstract gives the
+outline, every pin and the routing blockages. The pins are grouped by edge
+as in the following table.
 
-The pins are grouped by edge as in the following table.
-
-=======  =========================================================  =======================================
-Edge     Ports                                                      Connects to
-=======  =========================================================  =======================================
-west     ``ddc_data``, ``ddc_valid``                                the eight down-converter lanes
-east     ``out_data``, ``out_port``, ``out_slot``, ``out_frame``,   the synthesis bank
+=======  =========================================================  ======  =======================================
+Edge     Ports                                                      Layer   Connects to
+=======  =========================================================  ======  =======================================
+west     ``ddc_data``, ``ddc_valid``                                Metal3  the eight down-converter lanes
+east     ``out_data``, ``out_port``, ``out_slot``, ``out_frame``,   Metal3  the synthesis bank
          ``out_valid``
-north    ``dl_in``                                                  the neighbouring slice, upstream
-south    ``dl_out``                                                 the neighbouring slice, downstream
-south    ``hop_strobe``                                             the hop controller
-south    ``reg_*``                                                  the register host
-south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``             the chip's clocks and resets
-south    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      the chip's scan controller
-=======  =========================================================  =======================================
+north    ``dl_in``                                                  Metal2  the neighbouring slice, upstream
+south    ``dl_out``                                                 Metal2  the neighbouring slice, downstream
+south    ``hop_strobe``                                             Metal2  the hop controller
+south    ``reg_*``                                                  Metal2  the register host
+south    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``             Metal2  the chip's clocks and resets
+south    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``      Metal2  the chip's scan controller
+=======  =========================================================  ======  =======================================
 
-The block routes its signals on Metal1 to Metal5 and its supply grid on
-Metal5 and TopMetal1, so only TopMetal2 is free to the chip over the
-block. The port budgets are given in the design specification,
-section 9.2. They count from the mean clock arrival at the block's
-registers.
+The block routes its signals on Metal1 to Metal5, and the abstract blocks
+those five layers over the whole outline. TopMetal1 carries only the supply
+straps, which are the block's supply pins, so only TopMetal2 is free to the
+chip over the block.
+
+The pins lie on the block's own routing tracks, which start at the origin
+with a pitch of 0.48 um in x and 0.42 um in y. The block must therefore be
+placed at a multiple of these pitches from the chip's track origin, or the
+chip's router meets the pins off its tracks.
+
+The straps run north-south and the chip's TopMetal2 grid east-west, so the
+block may only be placed in R0, MX, MY or R180. A rotation by 90 degrees
+would lay the straps parallel to the chip's grid. A mirrored placement
+swaps the pin edges with it. For example, MX puts ``dl_in`` on the south
+edge, and the neighbouring slices must then be mirrored alike.
 
 2 Supply
 ========
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply
-pins are the TopMetal1 straps, which run north to south over the whole
-block. The chip's TopMetal2 grid runs east to west and joins the straps
-with vias wherever it crosses them. Every strap must be joined, because
-the block's drop analysis assumes an ideal supply at each of them. The
-number, width and pitch of the straps come from the power grid run and are
-in the LEF abstract.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+the TopMetal1 straps, which run over the full height of the block. There
+are 29 ``VDD`` straps and 30 ``VSS`` straps, each 2.2 um wide, at a pitch
+of 75.6 um for each net, with ``VSS`` and ``VDD`` alternating 37.8 um
+apart. The first ``VSS`` strap starts 22.58 um from the west edge.
+
+The chip's TopMetal2 grid runs east-west and joins the straps with vias
+wherever it crosses them. Every strap must be joined, because the block's
+drop analysis assumes an ideal supply at each of them.
 
 3 IR-drop share
 ===============
@@ -66,8 +76,15 @@ state the block's share, and the block's limit is then tightened to that
 share. The chip must hold its own drop to the block's pins within the
 rest of its budget.
 
-4 Clocks
-========
+Run 07 measured 0.280% on ``VDD`` and 0.268% on ``VSS`` under the
+sustained workload. A share of 0.5% would therefore still be met, which
+leaves up to 2.5% of the supply to the chip's own grid.
+
+4 Clocks and port budgets
+=========================
+
+4.1 Clocks
+----------
 
 The clocks that the block needs are listed in the following table.
 
@@ -79,17 +96,39 @@ Clock          Function   Scan shift   Source
 ``reg_clk``    25 MHz     25 MHz       the register host's clock, asynchronous to ``clk``
 =============  =========  ===========  =====================================================
 
-Every ``clk`` port is timed to ``clk`` at the block's registers, so the
-down-converters, the synthesis bank and both neighbouring slices must be
-clocked from the same ``clk`` tree, balanced to this block's registers.
-The Liberty timing model gives the block's clock insertion delay for that
-balance. ``reg_clk`` needs no phase relation to ``clk``, because every
-crossing between them is synchronized inside the block. The register
-host's ports are timed to ``reg_clk`` alone.
+``reg_clk`` needs no phase relation to ``clk``, because every crossing
+between them is synchronized inside the block. The register host's ports
+are timed to ``reg_clk`` alone. In scan shift both clocks come from the
+tester at 25 MHz, with ``scan_en`` and ``test_mode`` high. In functional
+operation both must be held low.
 
-In scan shift both clocks come from the tester at 25 MHz, with
-``scan_en`` and ``test_mode`` high. In functional operation both must be
-held low.
+4.2 Port budgets
+----------------
+
+The port budgets are given in the design specification, section 9.2. They
+count from the mean clock arrival at the block's registers, so the chip
+must clock the down-converters, the synthesis bank and both neighbouring
+slices from the same ``clk`` tree, balanced to that arrival. A budget's
+maximum delay counts from the late arrival, and its minimum delay from the
+early arrival, each with the 5% derate of the sign-off corners.
+
+The arrivals are measured from the block's clock pin with an ideal edge,
+so the chip adds its own arrival at that pin. Each timing model states
+them in its header. The arrivals of run 07 are listed in the following
+table.
+
+==========  ==========================  ==========================
+Corner      ``clk``, early and late     ``reg_clk``, early and late
+==========  ==========================  ==========================
+slow        1.843 ns, 2.037 ns          0.446 ns, 0.493 ns
+typical     1.202 ns, 1.328 ns          0.286 ns, 0.317 ns
+fast        0.841 ns, 0.929 ns          0.200 ns, 0.221 ns
+==========  ==========================  ==========================
+
+``rst_n``, ``reg_rst_n`` and ``test_mode`` have no budget. They are bounded
+by one ``clk`` period inside the block, as the design specification gives
+in section 9.3. The chip may drive them with no timing relation to either
+clock.
 
 5 Resets
 ========
@@ -136,27 +175,106 @@ traffic passes in every cycle, also while ``rst_n`` is low, provided that
 ``clk`` runs. In scan shift the two stages shift with their scan chains,
 so ``dl_out`` carries no downlink data in test mode.
 
-8 Hand-off views
+8 Scan
+======
+
+The block has 16 scan chains. Chains 0 to 14 shift on ``clk`` and
+chain 15 on ``reg_clk``. Each chain runs from its ``scan_in`` pin to its
+``scan_out`` pin of the same index, and the chip must connect them to its
+scan controller in that pairing. In scan shift, ``scan_en`` and
+``test_mode`` are held high and both clocks run at 25 MHz. ``scan_in`` and
+``scan_out`` then have a budget of 16 ns on the clock of their chain, and
+the other ports keep their functional budgets.
+
+The timing models describe the functional mode only, with ``scan_en`` and
+``test_mode`` held low, so they carry no arc from either pin. Scan shift is
+timed on the block's netlist with its parasitics and the ``scan_shift``
+constraints among the views.
+
+9 Hand-off views
 ================
 
-The views handed to the chip are listed in the following table. ``make
-views`` builds all of them from a clean checkout, for the base revision
-and for the revision with both ECOs.
+``make handoff`` writes the views from the final database of a build
+folder into its ``handoff`` folder. It builds no stage itself, so it runs
+after ``make final`` or an ECO revision. The views are listed in the
+following table.
 
-=====================  ==============================================================
-View                   Contents
-=====================  ==============================================================
-GDS                    the routed block, macros included
-LEF abstract           outline, pins, routing blockages and the TopMetal1 supply pins
-Liberty timing model   port timing and clock insertion delay at the slow, typical
-                       and fast corners
-netlist                the final gate-level Verilog, with the scan chains
-SPEF                   parasitics of the routed block
-SDC                    constraints of the ``func`` and ``scan_shift`` modes
-=====================  ==============================================================
+===================================  ================================================================
+File                                 Contents
+===================================  ================================================================
+``hymettus_cbf.gds``                 the routed block, macros included
+``hymettus_cbf.lef``                 outline, pins by edge and layer, ``VDD`` and ``VSS`` on
+                                     TopMetal1 as supply pins, blockages on Metal1 to Metal5
+``hymettus_cbf_slow.lib``            timing model at 1.08 V and 125 C
+``hymettus_cbf_typ.lib``             timing model at 1.20 V and 25 C
+``hymettus_cbf_fast.lib``            timing model at 1.32 V and -40 C (macros at -55 C)
+``hymettus_cbf.v``                   the final gate-level netlist, with the scan chains, without fill
+``hymettus_cbf_slow.spef``           parasitics with 1.12 times the extracted capacitance
+``hymettus_cbf_typ.spef``            parasitics as extracted
+``hymettus_cbf_fast.spef``           parasitics with 0.88 times the extracted capacitance
+``hymettus_cbf_func.sdc``            functional constraints, test pins held low, clocks propagated
+``hymettus_cbf_scan_shift.sdc``      scan shift constraints, clocks propagated
+===================================  ================================================================
 
-9 Sign-off status
-=================
+The SDC files keep the budgets' reference to the mean register arrival,
+so they must be read on the block's netlist, where the registers are, and
+with the sign-off helper that the project's constraints source.
+
+Each timing model is written by OpenROAD in a session with its corner
+alone, from the final database, that corner's parasitics and the
+functional constraints without the driving cells. A driving cell would be
+counted into every arc, and the chip's own driver would then be counted
+twice. The tool sets the derates aside while it writes a model, so the
+setup and hold arcs of the inputs are corrected afterwards. Each gets the
+difference between the port's nominal and derated slack under the
+budgets, with the budgets' driver on the input, less the shift of the
+port's own arrival, which the chip computes itself. Clock-to-output arcs
+need no correction, because the chip's derates apply to them.
+
+``make check-abstract`` times the LEF and the Liberty model in a wrapper
+whose ports meet the block's pins directly, under the functional budgets,
+and compares the worst setup and hold slack of every port with the flat
+netlist's at the same corner. It fails when any port differs by more than
+20 ps. On run 07 every port agreed within 9 ps at the fast corner and
+within 16 ps at the typical corner. At the slow corner 38 of 1,506 slacks
+were over the limit, all of them setup slacks at inputs, with the model up
+to 35 ps better than the flat block (``hop_strobe``). The difference is
+largest where the budgets' weak clock driver matters most. That driver
+gives ``clk`` a slew of 0.31 ns into the pin's 186 fF at the slow corner,
+while the models are characterized with an ideal clock edge. A slow-corner
+setup slack below 35 ps at an input must therefore be confirmed with the
+block's netlist and parasitics.
+
+10 Revisions
+============
+
+Views are built for the base revision and for the revision with both ECOs
+(the interface document, section 11). The revision is built by the ECO
+flow in a build folder of its own, and ``make handoff`` is then run on that
+folder. The differences between the two are listed in the following table.
+
+=============================  ==========================================  ==========================================
+Item                           Base revision                               Revision with both ECOs
+=============================  ==========================================  ==========================================
+output format                  truncated, -4,096 to 4,095                  round-half-even with symmetric saturation,
+                                                                           -4,095 to 4,095
+``CONTROL`` bit 1              reserved, reads 0                           ``HOP_GUARD``, reset 0, mutes every slot
+                                                                           for one frame after each hop boundary
+ports, pins, outline           as in section 1                             unchanged
+supply straps                  as in section 2                             unchanged
+clock tree, macros             as built                                    unchanged, the new flops join existing
+                                                                           clock leaves and scan chains
+timing models                  from the base database                      from the revision's database, with the
+                                                                           changed paths near the output format stage
+=============================  ==========================================  ==========================================
+
+A chip can take the revision with both ECOs in place of the base revision
+without any change to its floorplan, supply grid, clock tree or scan
+connections. Only its timing must be checked again with the revision's
+models.
+
+11 Sign-off status
+==================
 
 The status of sign-off, with every figure that is not met yet, is kept in
 ``README.md`` and ``signoff/pending``. Until the block is signed off, the

@@ -640,7 +640,7 @@ the following table.
 Rule                                               Limit
 =================================================  =====================================
 cells added                                        at most 250
-placed cells moved                                 at most 1% (about 310 at 31,000 cells)
+placed cells moved                                 at most 1% (452 of the 45,296 in run 07)
 new flops                                          join existing clock leaves and scan chains
 proof                                              equivalent to the ECO's changed RTL
 =================================================  =====================================
@@ -678,7 +678,8 @@ table.
 4,095.5                       4,095         4,095       rounds to 4,096, clamped
 -4,095.5                      -4,096        -4,095      rounds to -4,096, clamped
 -4,096                        -4,096        -4,095      clamped
-8,189.5 (32,767 x 0xFFF)      4,095         4,095       clamped
+4,095.875 (32,767 x 0x800)    4,095         4,095       rounds to 4,096, clamped
+-8,190 (-32,768 x 0xFFF)      -4,096        -4,095      clamped
 ============================  ============  ==========  ===================================
 
 The change lies in the next-state logic of the output register
@@ -742,13 +743,13 @@ Flop                                Function
 ``mute_frame`` clears the entry select of every slot of the frame, so the
 slot's gain and enable read as zero and the product is zero. The mute acts
 on the map capture stage, away from the format stage, and the page reads
-go on as before. The hop strobe, ``hop_pending`` and ``HOP_GUARD`` come from
-the control corner, so ``hop_taken`` gives them a cycle of their own to
-cross to the switch strip. Besides the three new flops, the next-state
-logic of ``u_slot_switch.entry_select`` (4 bits) and of
-``u_control_registers.access_rdata`` bit 1 changes. The ports of
-``slot_switch`` gain ``hop_pending`` and ``hop_guard``, and
-``control_registers`` gains the output ``hop_guard``.
+go on as before. ``hop_pending`` and ``HOP_GUARD`` come from the control
+corner, so ``hop_taken`` gives them a cycle of their own to cross to the
+switch strip. Besides the three new flops, the next-state logic of
+``u_slot_switch.entry_select`` (4 bits) and of
+``u_control_registers.access_rdata`` bit 1 changes. ``slot_switch`` gains
+the inputs ``hop_pending`` and ``hop_guard``, and ``control_registers``
+gains the output ``hop_guard``.
 
 10.4 Building the revisions
 ---------------------------

@@ -110,3 +110,70 @@ A run that changes a lane phase or the reset timing draws it from
 never depend on the simulator's seed. The port trace
 ``+trace_from=N +trace_to=M`` prints the ports of each ``clk`` and
 ``reg_clk`` cycle from cycle N to M, for diagnosis.
+
+ECO revisions
+=============
+
+The bench of each ECO revision is the bench above with the revision's
+patch applied (specification, section 10.4), and ``make eco-bench`` runs
+it with the bench and coverage checks of sign-off. Both revisions check
+every routed slot against the rounded switch stage of interface section
+11.1. Before each run the bench checks that stage against the model's
+rounded output of the workload map and of the rounding map below. The
+hop-guard revision runs ``+test=hop_guard +seed=2`` in place of
+``+test=hops +seed=2`` and keeps the other eleven runs.
+
+The directed cases of the rounding revision are added to the saturation
+run. After the saturation case a reset follows, and the saturation case
+runs again under a dense map that ``tests/make_cases.py`` builds so that
+every class in the following table occurs. The bench counts each class
+from the products of the slots it checks and fails when one is missing.
+
+======================================================  ==============================================
+Class                                                   Product ``P`` of one component, gain ``G``
+======================================================  ==============================================
+tie to even, positive and negative                      ``P mod 2^14 = 2^13`` with ``floor(P / 2^14)``
+                                                        even, ``P > 0`` and ``P < 0``
+tie from odd, positive and negative                     the same with ``floor(P / 2^14)`` odd
+just above a tie, positive and negative                 ``P mod 2^14 = 2^13 + 1``
+just below a tie, positive and negative                 ``P mod 2^14 = 2^13 - 1``
+rounding carries into the clamp                         ``floor(P / 2^14) = 4095`` and rounds up
+rounds to -4,096, sent as -4,095                        the negative code that is never sent
+positive and negative clamp                             rounded value above 4,096 or below -4,096
+unity gain on high samples, both signs                  ``G = 0x800``, ``|X| >= 16,384``
+maximum gain on high samples, both signs                ``G = 0xFFF``, ``|X| >= 16,384``
+======================================================  ==============================================
+
+The channelizer cannot deliver a source sample of exactly 32,767 or
+-32,768 from the case inputs (the saturation case peaks at 32,464), so the
+model's own test covers those two values under unity and maximum gain.
+
+The directed cases of the hop-guard revision are listed in the following
+table. The bench takes the mute of each frame from its record of hops and
+``CONTROL`` writes, expects zero in every slot of a muted frame, and
+requires the case's frames to be muted or not as the table says.
+
+======================================================  ==============================================
+Case                                                    Expected
+======================================================  ==============================================
+the hop test of ``+test=hops``, with ``HOP_GUARD`` set  each hop mutes the frame it applies to, for
+                                                        strobes from ``E_f - 14`` to ``E_f - 6``
+``CONTROL`` read-back                                   0x2, 0x1 and 0x3 after writes of 0xFFFF_FFFE,
+                                                        0xFFFF_FFFD and 0xFFFF_FFFF (registers run);
+                                                        0x1 after each ``rst_n``
+hop before the traffic starts                           frame 0 muted (registers and hop-guard runs)
+one hop                                                 its frame muted, the frames beside it not
+hops at three consecutive boundaries, two of them to    three muted frames in a row; strobes at
+the active map                                          ``E - 10`` and ``E - 9`` inside the first
+``HOP_GUARD`` set in mid-frame                          the frame of the hop before it is not muted
+``HOP_GUARD`` cleared in a muted frame                  the frame stays muted; the next hop mutes
+                                                        nothing
+strobe with ``HOP_ENABLE`` clear and ``HOP_GUARD`` set  no hop, no mute
+``reg_rst_n`` in a muted frame                          frame stays muted, ``CONTROL`` reads 0x3
+``rst_n`` in a muted frame                              ``CONTROL`` reads 0x1, frames after it unmuted
+both resets in a muted frame                            reset state; with ``HOP_GUARD`` set again
+                                                        before the traffic, frame 0 is muted
+======================================================  ==============================================
+
+At least 1,024 of the muted slots checked must hold an enabled entry whose
+unmuted output is not zero, so that a mute that fails shows in the data.

@@ -1,8 +1,9 @@
 # ===========================================================================
-# finish.tcl : fill, final database, DEF, netlist and GDS
+# finish.tcl : repair on the route extraction, and fill
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
 load_checkpoint 6_2_route
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,100 +14,20 @@ set block [ord::get_db_block]
 # Repair on extracted parasitics
 # ---------------------------------------------------------------------------
 
-# Sign-off times the slow corner with 1.12 times the extracted capacitance
-# and the fast corner with 0.88 times, so slew and capacitance are repaired
-# to 70% of their limits, and setup with a margin, against extraction; at
-# 80% a run kept 8 pins over at slow, on nets that the repair's own
-# rerouting lengthened. The
-# global-route estimate reads fast-corner hold up to 0.09 ns better than
-# extraction, so the last hold misses are repaired here too.
-#
-# One round reads an extraction, runs REPAIRS (which return nets whose
-# wires must go besides those of changed cells), legalizes only the cells
-# that the repairs added, resized or moved, with the others locked, removes
-# the wires of every net on such a cell, and routes those nets again, with
-# antenna repair. It returns the number of changed cells.
-proc eco_round {spef repairs} {
-  global block build
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set ::before {}
-  foreach inst [$block getInsts] {
-    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  global_route -start_incremental
-  set extra_nets [uplevel #0 $repairs]
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![changed $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Pins of an added, resized or moved cell no longer meet the old wires.
-  set nets {}
-  set cells 0
-  foreach inst [$block getInsts] {
-    if {![changed $inst]} continue
-    incr cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $net 1
-      }
-    }
-  }
-  foreach net $extra_nets {
-    dict set nets $net 1
-  }
-  foreach net [dict keys $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "repair on $spef: $cells cells added, resized or moved, [dict size $nets] nets to route again"
-  global_route -end_incremental
-  if {!$cells && ![dict size $nets]} {
-    return 0
-  }
-
-  detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
-    -output_drc $build/reports/final_drc.rpt
-  set antennas [check_antennas]
-  for {set round 0} {$antennas && $round < 3} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1 \
-      -output_drc $build/reports/final_drc.rpt
-    set antennas [check_antennas -report_file $build/reports/final_antennas.rpt]
-  }
-  return $cells
-}
-
-proc changed {inst} {
-  set name [$inst getName]
-  return [expr {![dict exists $::before $name] ||
-                [lindex [dict get $::before $name] 0] ne [[$inst getMaster] getName] ||
-                [lindex [dict get $::before $name] 1] ne [$inst getLocation]}]
-}
-
-# The SRAM clock lead, set on the placement estimate by the tree stage, is
-# tuned again on extraction (flow/sram_clock.tcl), in the first round.
+# The route stage's extraction is read with each corner's capacitance, as
+# sign-off reads it. Slew and capacitance are still repaired to 70% of their
+# limits, since the repair's own rerouting lengthens some nets (at 80% a run
+# kept 8 pins over at slow). The global-route estimate reads fast-corner
+# hold up to 0.09 ns better than extraction, so the last hold misses are
+# repaired here too. The SRAM clock lead, set on the placement estimate by
+# the tree stage, is tuned again on extraction (flow/sram_clock.tcl).
 source [file join [file dirname [info script]] sram_clock.tcl]
 
-eco_round $build/6_2_route.spef {
+eco_round 6_2_route {
   report_sram_offsets "route stage's extraction"
   set lost_taps [retune_sram_branches_extracted $::env(SRAM_CLOCK_OFFSET_FINAL)]
   repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
+  buffer_drivers_over_limits $::env(DRIVE_BUFFER)
   repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   set lost_taps
@@ -116,91 +37,19 @@ set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas]
 
 # ---------------------------------------------------------------------------
-# Fill
+# Fill and checkpoint
 # ---------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-# ---------------------------------------------------------------------------
-# Final views
-# ---------------------------------------------------------------------------
-
-proc stamp {path mark} {
-  set channel [open $path r]
-  set text [read $channel]
-  close $channel
-  set channel [open $path w]
-  puts -nonewline $channel "$mark Generated by flow/finish.tcl\n$text"
-  close $channel
-}
-
-write_checkpoint 6_final
-write_def $build/6_final.def
-stamp $build/6_final.def "#"
-
-# The netlist leaves out the fill cells, which have no function.
-write_verilog -remove_cells $::env(FILL_CELLS) $build/6_final.v
-stamp $build/6_final.v "//"
-
-# ---------------------------------------------------------------------------
-# GDS
-# ---------------------------------------------------------------------------
-
-file delete $build/6_final.gds
-exec klayout -zz -r [file join [file dirname [info script]] stream_gds.py] \
-  -rd def_file=$build/6_final.def -rd gds=$build/6_final.gds -rd top=$::env(DESIGN) \
-  -rd tech=$::env(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$::env(PLATFORM_DIR)/sg13g2.map \
-  -rd lefs=[list $::env(TECH_LEF) $::env(SC_LEF) $::env(SRAM_LEF)] \
-  -rd cells=[list $::env(SC_GDS) $::env(SRAM_GDS)] >@ stdout 2>@ stderr
-if {![file exists $build/6_final.gds]} {
-  error "KLayout wrote no GDS"
-}
+write_checkpoint 6_1_final
 
 # ---------------------------------------------------------------------------
 # Extraction and report
 # ---------------------------------------------------------------------------
 
-# Extraction comes after the final views, since it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_final.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_final.spef
-}
-
-proc slack {corner side} {
-  set scene [sta::find_scene $corner]
-  return [format "%8.3f %10.3f" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-}
-
-set core  [$block getCoreArea]
-set cells 0
-set fill  0
-set area  0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] in $::env(FILL_CELLS)} {
-    incr fill
-    continue
-  }
-  incr cells
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-}
-
-set report [open $build/reports/final.txt w]
-puts $report "# Generated by flow/finish.tcl, extracted parasitics"
-puts $report [format "%-28s %8s %10s" check "WNS ns" "TNS ns"]
-puts $report [format "%-28s %s" "setup, slow" [slack slow max]]
-foreach corner $::env(CORNERS) {
-  puts $report [format "%-28s %s" "hold, $corner" [slack $corner min]]
-}
-puts $report ""
-puts $report [format "%-28s %10d" "router violations" $violations]
-puts $report [format "%-28s %10d" "antenna violations" $antennas]
-puts $report [format "%-28s %10d" "cells and macros, no fill" $cells]
-puts $report [format "%-28s %10d" "fill cells" $fill]
-puts $report [format "%-28s %10.2f" "utilization %" [expr {100 * $area / (double([$core dx]) * [$core dy])}]]
-close $report
+# The repair stage reads this extraction.
+extract_corners 6_1_final
+write_report $build/reports/finish.txt $violations $antennas

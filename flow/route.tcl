@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
 load_checkpoint 5_3_cts
 set_dont_use $::env(DONT_USE_CELLS)
@@ -68,12 +69,6 @@ for {set round 0} {$round < 2} {incr round} {
 estimate_parasitics -global_routing
 write_checkpoint 6_1_groute
 
-proc slack {corner side} {
-  set scene [sta::find_scene $corner]
-  return [format "%8.3f %10.3f" [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-}
-
 proc timing_table {title} {
   set lines [list "$title" [format "%-22s %8s %10s" check "WNS ns" "TNS ns"] \
     [format "%-22s %s" "setup, slow" [slack slow max]]]
@@ -111,12 +106,8 @@ write_checkpoint 6_2_route
 # ---------------------------------------------------------------------------
 
 # Extraction comes after the checkpoint, since it drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_2_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $build/6_2_route.spef
-}
+# The finish stage repairs on the corner files.
+extract_corners 6_2_route
 
 set cell_area 0.0
 set core [$block getCoreArea]

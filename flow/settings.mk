@@ -102,6 +102,10 @@ HOLD_MARGIN          := 0.05
 FINAL_DRV_MARGIN     := 30
 FINAL_SETUP_MARGIN   := 0.1
 
+# Buffer put beside a driver that has no larger size and still breaks a
+# limit after repair_design
+DRIVE_BUFFER         := sg13g2_buf_4
+
 # Extracted parasitics read fast-corner hold up to 0.04 ns worse than the
 # global-route estimate that the route stage repairs against.
 HOLD_MARGIN_ROUTE    := 0.1
@@ -118,6 +122,10 @@ ADJUST_UPPER    := 0.15
 DROUTE_END_ITER := 30
 RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Sign-off's scale of the extracted capacitance at each corner
+CAP_SCALE_SLOW  := 1.12
+CAP_SCALE_FAST  := 0.88
+
 # ---------------------------------------------------------------------------
 # Finish
 # ---------------------------------------------------------------------------
@@ -132,3 +140,5 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
   SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS
+
+export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER

@@ -226,6 +226,57 @@ def test_route():
     check("route takes a flat frame by address", model.route(flat, entries) == result)
 
 
+def test_route_rounding():
+    # Hand-worked slots of the rounding revision: source (I, Q), gain, expected (I, Q)
+    cases = [
+        ((12, -12),         0x800, (2, -2)),
+        ((20, -20),         0x800, (2, -2)),
+        ((13, -13),         0x800, (2, -2)),
+        ((11, -11),         0x800, (1, -1)),
+        ((1001, -1001),     0x800, (125, -125)),
+        ((8192, -8192),     0x001, (0, 0)),
+        ((24576, -24576),   0x001, (2, -2)),
+        ((8193, -8193),     0x001, (1, -1)),
+        ((1, -1),           0x001, (0, 0)),
+        ((32756, -32756),   0x800, (4094, -4094)),
+        ((32764, -32764),   0x800, (4095, -4095)),
+        ((32767, -32768),   0x800, (4095, -4095)),
+        ((32767, -32768),   0xFFF, (4095, -4095)),
+        ((-32768, 32767),   0xFFF, (-4095, 4095)),
+        ((16383, -16383),   0x800, (2048, -2048)),
+        ((12345, -23456),   0x123, (219, -417)),
+    ]
+    frame = [(0, 0)] * 256
+    entries = [0] * 256
+    for s, (source, gain, _) in enumerate(cases):
+        frame[s] = source
+        entries[s] = entry(s >> 5, s & 31, gain, 1)
+    expected = [case[2] for case in cases] + [(0, 0)] * (256 - len(cases))
+    result = model.route(frame, entries, rounding=True)
+    mismatches = [s for s in range(256) if result[s] != expected[s]]
+    check("route with rounding, hand-worked slots", not mismatches,
+          "mismatch at slots {}".format(mismatches) if mismatches else "{} slots".format(len(cases)))
+
+    # Every product against exact rational rounding
+    generator = random.Random(11)
+    errors = 0
+    codes = set()
+    for _ in range(20000):
+        sample = generator.choice((generator.randint(-32768, 32767), -32768, 32767,
+                                   8 * generator.randint(-4096, 4095) + 4))
+        gain = generator.choice((generator.randrange(0x1000), 0x800, 0xFFF))
+        exact = sample * gain / 2 ** 14
+        rounded = round(exact)
+        value = max(-4095, min(4095, rounded))
+        result = model.output_format(sample * gain, rounding=True)
+        codes.add(result)
+        if result != value:
+            errors += 1
+    check("rounding equals round-half-even of the exact product", errors == 0, "{} errors".format(errors))
+    check("rounding never sends -4096", -4096 not in codes and min(codes) == -4095 and max(codes) == 4095)
+    check("truncation is the default", model.route(frame, entries) == model.route(frame, entries, rounding=False))
+
+
 # ---------------------------------------------------------------------------
 # Coefficient scaling and tables
 # ---------------------------------------------------------------------------
@@ -465,6 +516,7 @@ test_fft_against_dft()
 test_impulse()
 test_tones()
 test_route()
+test_route_rounding()
 test_coefficients()
 test_saturation()
 test_offset_response()

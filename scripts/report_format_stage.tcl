@@ -10,7 +10,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set ::clock_tree_built 1
 load_checkpoint 6_final
-read_spef $build/6_final.spef
+read_spef $build/6_final_slow.spef
 
 set from [get_pins -quiet {u_slot_switch.kept_*/CLK u_slot_switch.guard_*/CLK u_slot_switch.sticky_*/CLK}]
 set to   [get_pins -quiet {u_slot_switch.out_data*/D}]

@@ -40,6 +40,10 @@ step cases bash -c 'python3 tests/make_cases.py && git diff --exit-code --stat -
 # Function group of the sign-off: lock, design, bench and mutants on the RTL
 step function signoff run "$config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
+# Bench and coverage of each ECO revision's patched RTL
+step eco-rounding make eco-bench ECO=rounding ECO_BENCH_JOBS="$threads"
+step eco-hop_guard make eco-bench ECO=hop_guard ECO_BENCH_JOBS="$threads"
+
 # Flow through placement, with its own checks on constraints, macros and supplies
 step flow make ci-flow NUM_THREADS="$threads"
 

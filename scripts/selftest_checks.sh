@@ -13,6 +13,9 @@
 #   targets  reports/clocks_6_final_{slow,fast}.txt, 6_final.odb
 #                                one SRAM clock offset moved out of the window
 #   format   6_final.odb         a bar of 7.2 ns, above any slack in a period
+#   grid     6_final.odb         one macro moved by a site, against the original
+#   abstract handoff/*.lef, *.lib, *.v, *.spef
+#                                the slow corner's model timed at the fast corner
 
 set -o pipefail
 cd "$(dirname "$0")/.."
@@ -20,7 +23,7 @@ cd "$(dirname "$0")/.."
 design=hymettus_cbf
 flow_build=${BUILD_DIR:-build/$design}
 work=${CHECK_DIR:-build/checks}/selftest
-cases=${SELFTEST_CASES:-keep xcheck scan targets format}
+cases=${SELFTEST_CASES:-keep xcheck scan targets format grid abstract}
 mkdir -p "$work"
 
 passed=0
@@ -119,6 +122,38 @@ PY
       need "$flow_build/6_final.odb" || continue
       expect_failure format "$work/format.log" "format stage" \
         env CHECK_DIR="$work/format_dir" FORMAT_MIN_SLACK=7.2 make -s check-format
+      ;;
+    grid)
+      need "$flow_build/6_final.odb" || continue
+      # The first macro moves one site east in a copy of the database.
+      cat > "$work/grid_break.tcl" <<TCL
+read_db $flow_build/6_final.odb
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[\$inst getMaster] isBlock]} {
+    lassign [\$inst getLocation] x y
+    \$inst setPlacementStatus PLACED
+    \$inst setLocation [expr {\$x + 480}] \$y
+    \$inst setPlacementStatus FIRM
+    break
+  }
+}
+write_db $work/grid_broken.odb
+TCL
+      openroad -exit -no_init -no_splash "$work/grid_break.tcl" > "$work/grid_break.log" 2>&1 \
+        || { echo "FAIL selftest grid: no broken copy, see $work/grid_break.log"; failed=$((failed + 1)); continue; }
+      expect_failure grid "$work/grid.log" "frozen-grid macros" \
+        env FROZEN_START="$flow_build/6_final.odb" FROZEN_FINAL="$work/grid_broken.odb" \
+        openroad -exit -no_init -no_splash scripts/check_frozen_grid.tcl
+      ;;
+    abstract)
+      views=${HANDOFF_DIR:-$flow_build/handoff}
+      need "$views/$design.lef" || continue
+      need "$views/${design}_slow.lib" || continue
+      need "$views/${design}_fast.spef" || continue
+      # The fast corner's wrapper reads the slow corner's model.
+      expect_failure abstract "$work/abstract.log" "abstract fast" \
+        make -s check-abstract HANDOFF_DIR="$views" ABSTRACT_CORNERS=fast \
+        ABSTRACT_LIB_fast="$views/${design}_slow.lib" ABSTRACT_CHECK_DIR="$work/abstract_dir"
       ;;
     *)
       echo "FAIL selftest: unknown case $case"

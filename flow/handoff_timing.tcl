@@ -1,0 +1,128 @@
+# ===========================================================================
+# handoff_timing.tcl : Liberty timing model of one corner
+# ===========================================================================
+
+# One corner is loaded a session. With several loaded, a generated model
+# takes the slow corner's clock-to-output at every corner, which hides hold
+# misses at the chip.
+source [file join [file dirname [info script]] setup.tcl]
+
+proc read_text {path} {
+  set channel [open $path r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+set handoff $::env(HANDOFF_DIR)
+set design  $::env(DESIGN)
+set corner  $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "load one corner a session, not $corner"
+}
+
+read_db $build/6_final.odb
+read_spef $handoff/${design}_$corner.spef
+
+set ::clock_tree_built 1
+read_constraints $handoff/work/${design}_func_model.sdc
+
+# ---------------------------------------------------------------------------
+# Model
+# ---------------------------------------------------------------------------
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/work/${design}_$corner.lib
+
+# The chip's neighbours count the port budgets from the mean clock arrival
+# at the block's registers, which the model's arcs do not show. The header
+# gives the early and the late arrival, from the clock pin, of the register
+# nearest that mean, since a budget's -min counts from the early one and
+# its -max from the late one.
+set arrivals {}
+foreach clock {clk reg_clk} {
+  set mean [mean_clock_arrival $clock]
+  set nearest ""
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    set distance [expr {abs(($early + $late) / 2 - $mean)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set reference [list $early $late]
+    }
+  }
+  lappend arrivals [format "%s %.4f %.4f ns" $clock {*}$reference]
+}
+
+# ---------------------------------------------------------------------------
+# Input checks with OCV and driver
+# ---------------------------------------------------------------------------
+
+# write_timing_model sets the derates aside, so its setup and hold arcs at
+# the inputs are nominal, and the chip's derates do not reach a check arc.
+# Its inputs are driven ideally, while the SDC's driver slows the first
+# gate. Each arc therefore gets the difference between the port's nominal
+# and derated slack with the SDC's driver on every data input, less the
+# part that the chip computes itself, which is the shift of the arrival at
+# the port's first load (the budget's reference and the driver).
+proc input_timing {} {
+  set timing {}
+  foreach port [all_inputs -no_clocks] {
+    set load [lindex [get_pins -quiet -of_objects [get_nets -quiet [get_name $port]] -filter "direction==input"] 0]
+    if {$load eq ""} continue
+    set values {}
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        lappend values [get_property $port slack_${side}_$edge] [get_property $load arrival_${side}_$edge]
+      }
+    }
+    dict set timing [get_name $port] $values
+  }
+  return $timing
+}
+
+set constraints [read_text $handoff/${design}_func.sdc]
+if {![regexp -line {^set_driving_cell (.*) \[all_inputs\]$} $constraints whole driver]} {
+  error "no set_driving_cell on all inputs in $handoff/${design}_func.sdc"
+}
+set_driving_cell {*}$driver [all_inputs -no_clocks]
+set derated [input_timing]
+unset_timing_derate
+set nominal [input_timing]
+
+proc check_shift {port check edge} {
+  global derated nominal
+  set index [expr {($check eq "hold_rising" ? 4 : 0) + ($edge eq "fall" ? 2 : 0)}]
+  lassign [lrange [dict get $derated $port] $index end] derated_slack derated_arrival
+  lassign [lrange [dict get $nominal $port] $index end] nominal_slack nominal_arrival
+  if {abs($derated_slack) > 1e6 || abs($nominal_slack) > 1e6} {
+    error "input $port has a $check arc but no $check slack"
+  }
+  set shift [expr {$nominal_slack - $derated_slack}]
+  if {$check eq "hold_rising"} {
+    return [expr {$shift + $derated_arrival - $nominal_arrival}]
+  }
+  return [expr {$shift - $derated_arrival + $nominal_arrival}]
+}
+
+set lines {}
+set adjusted 0
+set check ""
+foreach line [split [read_text $handoff/work/${design}_$corner.lib] \n] {
+  if {[regexp {^    pin\("(.*)"\) \{$} $line whole port]} {
+    set check ""
+  } elseif {[regexp {timing_type : (\w+);} $line whole check]} {
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line whole edge]} {
+  } elseif {$check in {setup_rising hold_rising} && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line whole head value tail]} {
+    set line [format "%s%.5f%s" $head [expr {$value + [check_shift $port $check $edge]}] $tail]
+    incr adjusted
+  }
+  lappend lines $line
+}
+puts "input check arcs given OCV and driver: $adjusted"
+
+set channel [open $handoff/${design}_$corner.lib w]
+puts $channel "/* Generated by flow/handoff_timing.tcl from $build/6_final.odb, corner $corner */"
+puts $channel "/* mean register clock arrival, early and late: [join $arrivals {, }] */"
+puts -nonewline $channel [join $lines \n]
+close $channel

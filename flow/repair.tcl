@@ -1,0 +1,52 @@
+# ===========================================================================
+# repair.tcl : last repair on the final extraction, and final views
+# ===========================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+set ::clock_tree_built 1
+load_checkpoint 6_1_final
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Repair on the final extraction
+# ---------------------------------------------------------------------------
+
+# The finish stage routes what its repair changed, which can leave new long
+# nets over their limits. This round reads the finish stage's extraction,
+# made in a session of its own, since extraction in the router's session
+# drops the router's patches. Hold is repaired only where it fails.
+remove_fillers
+
+set changed_cells [eco_round 6_1_final {
+  repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
+  buffer_drivers_over_limits $::env(DRIVE_BUFFER)
+  repair_timing -hold
+  list
+}]
+
+# The router runs only when a cell changed.
+set violations "not run"
+if {$changed_cells} {
+  set violations [drt::detailed_route_num_drvs]
+}
+set antennas [check_antennas]
+
+# ---------------------------------------------------------------------------
+# Fill and final views
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+write_views 6_final
+
+# ---------------------------------------------------------------------------
+# Extraction and report
+# ---------------------------------------------------------------------------
+
+extract_corners 6_final
+write_report $build/reports/final.txt $violations $antennas
