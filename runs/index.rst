@@ -10,9 +10,9 @@ Each run that decided something is listed in the following table, with
 its record. Slacks are at the slow corner for setup and at the worst
 corner for hold. A dash marks a figure that the run did not measure.
 
-===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 Run  RTL      Stage reached          WNS ns    TNS ns    Hold ns  Overflow  DRC  Area mm2   Record
-===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 01   a576131  synthesis, TAPS 6-10   --        --        --       --        --   1.35 (6)   01_first_synthesis.rst
 02a  a576131  placement              -0.497    -0.497    --       0         --   3.31 core  02_placement.rst
 02b  a576131  placement, repaired    -0.019    -0.019    --       0         --   3.31 core  02_placement.rst
@@ -23,7 +23,11 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 06   112c468  GDS, whole sign-off    0.143     0         0.017    0         0    3.39 die   06_second_pass.rst
 07   112c468  GDS, whole sign-off    0.245     0         0.020    0         0    3.39 die   07_sram_retune.rst
 08   --       bench, register port   --        --        --       --        --   --         08_register_port.rst
-===  =======  =====================  ========  ========  =======  ========  ===  =========  ========================
+09   4b66084  GDS, whole sign-off    0.198     0         -0.028   0         0    3.39 die   09_register_port_layout.rst
+10   112c468  trials on run 07       0.255     0         0.037    --        0    3.39 die   10_corner_extraction.rst
+11   112c468  trials, tree to route   -0.776    -3.965    -0.098   --        --   3.39 die   11_clock_tree_trial.rst
+12   112c468  ECO trials on run 07   0.247     0         0.023    --        0    3.39 die   12_eco_trial.rst
+===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
 extracted parasitics at its slow (setup) and worst (hold) corner; run 05
@@ -31,3 +35,9 @@ left DRC out. Runs 04 to 07 built the flow of commits ``af60bcc``,
 ``b33f614`` (with run 04's SRAM clock branches), ``dc61ad3`` and
 ``5bda000``. The area of run 01 is the
 synthesized cell and macro area.
+
+Run 09 built commit ``4b66084`` and was read by the whole sign-off. The
+figures of runs 10 and 12 are the sign-off command's on their trial
+databases, those of run 11 are the route stage's own on extracted
+parasitics with the capacitance per corner, before the finish stage's
+repair.
