@@ -771,6 +771,24 @@ The reference model takes the rounding revision as an option
 revision into ``tests/cases/`` beside the base files, which stay as they
 were.
 
+Each revision's layout is built on the routed database of its start, the
+base's final database for the rounding revision and the rounding
+revision's for the hop guard (``flow/eco.mk``). The patched RTL is
+synthesized with the flow's own script, and ``flow/eco_patch.py`` finds
+the registers whose next state changed by simulating both netlists on
+65,536 patterns, half of them with each bus near all ones or all zeros,
+and adds the registers that ``flow/eco.mk`` lists. It writes an edit
+script that copies the fan-in cones of those registers from the new
+netlist into the database, with new flops as scan flops of the base's
+kind. ``flow/eco.tcl`` applies it, removes the gates left without load,
+places each new cell beside its loads with every other cell locked, puts
+each new flop on the nearest clock leaf with five sinks or fewer and into
+the shortest scan chain at its nearest flop, and routes the touched nets
+incrementally. ``flow/eco_finish.tcl`` repairs on the extraction per
+corner, fills and writes the final views. Sign-off of each revision
+compares it with its start database (``[frozen]``) and counts the cells
+added and moved against the limits of section 10.1.
+
 11 RTL freeze
 =============
 
