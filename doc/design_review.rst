@@ -26,6 +26,16 @@ at 7.1428, 97 and 400 ns. Findings 17 to 20 came from that review. Each
 was a case that the documents left open, and each was settled by reading
 the RTL and stating its behaviour in the interface document.
 
+The two ECO plans (specification, section 10) were reviewed the same way,
+by a reader given only the requirements and the specification. It worked
+ties, clamps and full-scale samples bit by bit, the mute against the hop
+timing and the resets, and the cell, move, clock leaf and scan rules.
+Findings 21 to 32 came from that review. The rounding arithmetic held in
+every case, among them every product within +-200,000 and 200,000 random
+28-bit products against exact round-half-even. Most findings were rules
+that the scripts or the patched RTL already kept but the specification
+did not state, and the table says which.
+
 2 Findings
 ==========
 
@@ -272,3 +282,115 @@ following table.
        access read. Stated in the interface (section 8.2).
      - ``test=reg_resets``, ``ID`` read across ``rst_n`` in each
        ``reg_clk`` cycle, which must return the ``ID`` value.
+
+   * - 21
+     - New ``clk`` flops into the ``reg_clk`` chain. "The shortest scan
+       chain" is always chain 15, which holds only ``reg_clk`` flops, so
+       all three hop-guard flops would join it and the chain would cross a
+       clock domain.
+     - serious (documents)
+     - ``flow/eco.tcl`` takes only chains whose flops trace to the same
+       clock port, and a different chain for each new flop. Stated in
+       section 10.4.
+     - Scan flush of the revision's netlist (``make scan-shift``), and
+       sign-off's crossings on the revision.
+   * - 22
+     - New flop on a gated or foreign clock leaf. "The nearest leaf with
+       five sinks or fewer" checks neither the clock nor a clock gate, so
+       ``mute_frame`` could land behind the sample-enable gate and never
+       load.
+     - serious (documents)
+     - The leaf must trace to the same root as the flop's clock in the new
+       netlist (the port, or the same clock gate), which
+       ``flow/eco.tcl`` checks before it connects. Stated in section 10.4.
+     - Sign-off's equivalence on the revision (clocks by source and edge)
+       and its ``frozen`` clock tree table.
+   * - 23
+     - Mute one slot late. Read from the text, ``mute_frame`` loads at the
+       edge that captures slot 0, so slot 0 of the hop's frame would pass
+       and slot 0 of the next frame would be muted.
+     - serious (documents)
+     - The mute acts at the entry select register, one stage after the map
+       read, so ``mute_frame`` is loaded before slot 0 reaches it. Stated
+       in section 10.3.
+     - ``test=hop_guard`` on the patched bench, which checks every slot of
+       every frame against the model, slot 0 of each muted frame and of
+       the frame after it included.
+   * - 24
+     - Deciding cycle. ``E_f`` and ``H`` are defined only in the interface
+       document, and a ``HOP_GUARD`` sampled at another edge than
+       ``NEXT_MAP`` could mute a frame without a hop or miss one.
+     - moderate (documents)
+     - ``hop_taken`` samples ``boundary & hop_pending & HOP_GUARD`` at the
+       edge at which the active map takes ``NEXT_MAP``, from the same
+       pending flag. Stated in section 10.3 with the reference.
+     - ``test=hop_guard``, whose expected output takes ``HOP_GUARD`` at
+       ``E_f - H + 2`` in every frame. A write of ``HOP_GUARD`` exactly at
+       that cycle is not among its directed cases.
+   * - 25
+     - Reset and scan enable of new flops. Copied by net name, they could
+       add loads to buffer trees already at the fanout limit of 8.
+     - moderate
+     - The scan enable joins the nearest net of the domain's enable tree
+       with fewer than 8 loads. The reset joins the synthesized reset net,
+       and the repair round buffers it to the limits. Stated in section
+       10.4.
+     - Sign-off's ``electrical`` (fanout, slew, capacitance) and
+       ``slack`` (recovery and removal) on each revision.
+   * - 26
+     - Registers missed by the random simulation. ``access_rdata[1]``
+       differs only on a read of ``CONTROL``, which 32,768 random
+       patterns hit with a chance of about 22%.
+     - moderate
+     - ``flow/eco.mk`` lists every register that section 10 names, and
+       registers that only the new netlist holds are added by name.
+     - Sign-off's equivalence of each revision with its patched RTL.
+   * - 27
+     - Format stage budget. A ripple increment and a clamp in series may
+       need more than the 2.5 ns set aside.
+     - moderate
+     - The budget is measured, not derived. The base keeps 4.998 ns at
+       slow (run 09), and the revision's timing is sign-off's.
+     - ``make check-format`` on the base, and sign-off's ``slack`` on the
+       rounding revision.
+   * - 28
+     - Spare gates swept. "Gates left without load" also matches the
+       spares and their ties.
+     - minor
+     - The sweep skips dont_touch cells, which every spare is, and a new
+       gate of a spare's kind takes a free spare within 60 um.
+     - ``make check-targets`` counts the spares of the base; the ECO
+       stage prints the spares used.
+   * - 29
+     - Cells-moved limit on a stale count. The 452 of section 10.1 is 1%
+       of run 07's placed cells, and fill cells could count as added.
+     - minor
+     - The limit is 1% of the base's placed cells without fill. Sign-off
+       counts added and moved cells against its start database, fill
+       aside.
+     - The goals ``cells_added`` and ``cells_moved`` of each revision's
+       sign-off.
+   * - 30
+     - Three flops in one chain. Picking the shortest chain once would
+       lengthen one chain by three.
+     - minor
+     - The shortest chain is chosen again for each flop, a different one
+       each (finding 21).
+     - Scan flush of the revision's netlist, which reads the chain
+       lengths from that netlist.
+   * - 31
+     - Equivalence not named. Section 10.4 did not say which check proves
+       a revision, against which RTL, or with which pins held.
+     - minor
+     - Each revision's sign-off configuration proves its final netlist
+       against the synthesized patched RTL (``equiv``) and the patched
+       RTL (``rtl``), with ``scan_en`` and ``test_mode`` held at 0.
+       Stated in section 10.4.
+     - Sign-off's ``equiv`` and ``rtl`` on each revision.
+   * - 32
+     - Gain encoding not stated. Unity and maximum gain could only be
+       inferred from the table of section 10.2.
+     - minor
+     - Stated in section 10.2: unsigned 1.11, unity 0x800, maximum 0xFFF.
+     - ``test=saturation`` on the rounding revision, unity and maximum
+       gain on samples of magnitude 16,384 or more.

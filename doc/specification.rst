@@ -648,8 +648,9 @@ proof                                              equivalent to the ECO's chang
 10.2 Rounding revision
 ----------------------
 
-Let ``P`` be the 28-bit signed product of one component of the source
-sample (16 bits) and the unsigned gain (12 bits), ``k = floor(P / 2^14)``
+The gain is unsigned with 11 fraction bits, so 0x800 is unity and 0xFFF,
+the maximum, is 1.9995. Let ``P`` be the 28-bit signed product of one
+component of the source sample (16 bits) and the unsigned gain (12 bits), ``k = floor(P / 2^14)``
 the kept bits 27:14, ``g`` the guard bit 13 and ``s`` the sticky bit, the
 OR of bits 12 to 0. Each component of a routed slot is::
 
@@ -695,7 +696,13 @@ The hop-guard revision holds the rounding revision and adds the hop guard.
 ``CONTROL`` bit 1 is ``HOP_GUARD`` (read and write, reset 0). A hop is
 taken at a map boundary when a hop is pending there, with the rule of the
 interface document (section 5.3). Let frame ``f`` be the output frame that
-such a hop applies to, the first frame sent on the new map. If
+such a hop applies to, the first frame sent on the new map. ``E_f`` and
+``H`` are those of the interface document (section 5.3). ``hop_taken``
+samples the boundary, the pending hop and ``HOP_GUARD`` at the edge at
+which the active map takes ``NEXT_MAP``, from the same pending flag, so a
+frame is muted exactly when its hop is taken. The mute acts at the entry
+select register, one stage after the map read, and ``mute_frame`` is
+loaded before slot 0 of the frame reaches that register. If
 ``HOP_GUARD`` is set at cycle ``E_f - H + 2``, the cycle at which
 ``NEXT_MAP`` is taken, all 256 slots of frame ``f`` are muted. A muted slot
 is sent as a disabled one, with I and Q zero. ``out_valid``, ``out_frame``,
@@ -785,9 +792,19 @@ places each new cell beside its loads with every other cell locked, puts
 each new flop on the nearest clock leaf with five sinks or fewer and into
 the shortest scan chain at its nearest flop, and routes the touched nets
 incrementally. ``flow/eco_finish.tcl`` repairs on the extraction per
-corner, fills and writes the final views. Sign-off of each revision
-compares it with its start database (``[frozen]``) and counts the cells
-added and moved against the limits of section 10.1.
+corner, fills and writes the final views. A new flop goes only on a leaf that
+traces to the same root as its clock in the new netlist (the clock port,
+or the same clock gate), and only into a chain of the same clock port, a
+different chain for each new flop. Its scan enable joins the nearest net
+of the domain's enable tree with fewer than eight loads, and its reset
+joins the synthesized reset net, which the repair round buffers to the
+limits. The sweep of unloaded gates skips dont_touch cells, so the spare
+gates stay, and a new gate of a spare's kind takes a free spare within
+60 um. Sign-off of each revision compares it with its start database
+(``[frozen]``), counts the cells added and moved against the limits of
+section 10.1 (1% of the base's placed cells, fill aside), and proves its
+final netlist against the synthesized patched RTL (``equiv``) and the
+patched RTL (``rtl``), with ``scan_en`` and ``test_mode`` held at 0.
 
 11 RTL freeze
 =============
