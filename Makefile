@@ -225,6 +225,7 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 # project's own checks, which run even when sign-off fails. The target fails
 # if any part does. SIGNOFF_ARGS=--record writes the figures of every
 # configuration to runs/signoff.csv.
+# HANDOFF_DIR is exported, so each revision names its own.
 signoff: final picture
 	$(MAKE) clocks CLOCK_STAGE=6_final
 	status=0; \
@@ -232,11 +233,11 @@ signoff: final picture
 	    > $(LOGS)/signoff_base.log 2>&1; echo $$? > $(LOGS)/signoff_base.status; } & \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
+	$(MAKE) handoff BUILD_DIR=$(ECO_HOP_GUARD_DIR) HANDOFF_DIR=$(ECO_HOP_GUARD_DIR)/handoff || status=1; \
 	wait; cat $(LOGS)/signoff_base.log; \
 	[ "$$(cat $(LOGS)/signoff_base.status)" = 0 ] || status=1; \
 	$(MAKE) -k checks check-abstract || status=1; \
-	$(MAKE) -k check-abstract BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
+	$(MAKE) -k check-abstract BUILD_DIR=$(ECO_HOP_GUARD_DIR) HANDOFF_DIR=$(ECO_HOP_GUARD_DIR)/handoff || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
