@@ -76,8 +76,9 @@ state the block's share, and the block's limit is then tightened to that
 share. The chip must hold its own drop to the block's pins within the
 rest of its budget.
 
-Run 07 measured 0.280% on ``VDD`` and 0.268% on ``VSS`` under the
-sustained workload. A share of 0.5% would therefore still be met, which
+Run 13 measured 0.281% on ``VDD`` and 0.250% on ``VSS`` for the base
+revision under the sustained workload, and 0.282% and 0.251% for the
+revision with both ECOs. A share of 0.5% would therefore still be met, which
 leaves up to 2.5% of the supply to the chip's own grid.
 
 4 Clocks and port budgets
@@ -114,15 +115,15 @@ early arrival, each with the 5% derate of the sign-off corners.
 
 The arrivals are measured from the block's clock pin with an ideal edge,
 so the chip adds its own arrival at that pin. Each timing model states
-them in its header. The arrivals of run 07 are listed in the following
-table.
+them in its header. The arrivals of the base revision in run 13 are
+listed in the following table.
 
 ==========  ==========================  ==========================
 Corner      ``clk``, early and late     ``reg_clk``, early and late
 ==========  ==========================  ==========================
-slow        1.843 ns, 2.037 ns          0.446 ns, 0.493 ns
-typical     1.202 ns, 1.328 ns          0.286 ns, 0.317 ns
-fast        0.841 ns, 0.929 ns          0.200 ns, 0.221 ns
+slow        1.822 ns, 2.014 ns          0.440 ns, 0.486 ns
+typical     1.184 ns, 1.309 ns          0.285 ns, 0.315 ns
+fast        0.826 ns, 0.913 ns          0.199 ns, 0.220 ns
 ==========  ==========================  ==========================
 
 ``rst_n``, ``reg_rst_n`` and ``test_mode`` have no budget. They are bounded
@@ -235,14 +236,16 @@ need no correction, because the chip's derates apply to them.
 whose ports meet the block's pins directly, under the functional budgets,
 and compares the worst setup and hold slack of every port with the flat
 netlist's at the same corner. It fails when any port differs by more than
-20 ps. On run 07 every port agreed within 9 ps at the fast corner and
-within 16 ps at the typical corner. At the slow corner 38 of 1,506 slacks
-were over the limit, all of them setup slacks at inputs, with the model up
-to 35 ps better than the flat block (``hop_strobe``). The difference is
+20 ps. On the base revision of run 13 every port agreed within 20 ps at
+the fast corner. At the slow corner 81 of 1,506 slacks were over the
+limit (95 for the revision with both ECOs), mostly setup slacks at
+inputs with the model better than the flat block, the worst 67 ps in
+setup and 36 ps in hold at ``hop_strobe``. The typical models were not
+compared. The difference is
 largest where the budgets' weak clock driver matters most. That driver
 gives ``clk`` a slew of 0.31 ns into the pin's 186 fF at the slow corner,
 while the models are characterized with an ideal clock edge. A slow-corner
-setup slack below 35 ps at an input must therefore be confirmed with the
+setup slack below 70 ps at an input must therefore be confirmed with the
 block's netlist and parasitics.
 
 10 Revisions

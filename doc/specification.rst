@@ -640,7 +640,7 @@ the following table.
 Rule                                               Limit
 =================================================  =====================================
 cells added                                        at most 250
-placed cells moved                                 at most 1% (452 of the 45,296 in run 07)
+placed cells moved                                 at most 1% (450 of the 45,064 in run 13)
 new flops                                          join existing clock leaves and scan chains
 proof                                              equivalent to the ECO's changed RTL
 =================================================  =====================================

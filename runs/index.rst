@@ -27,6 +27,8 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 10   112c468  trials on run 07       0.255     0         0.037    --        0    3.39 die   10_corner_extraction.rst
 11   112c468  trials, tree to route   -0.776    -3.965    -0.098   --        --   3.39 die   11_clock_tree_trial.rst
 12   112c468  ECO trials on run 07   0.247     0         0.023    --        0    3.39 die   12_eco_trial.rst
+13   4b66084  GDS, release, base     0.174     0         0.012    0         0    3.39 die   13_release.rst
+13e  ECO      GDS, both ECOs         0.170     0         0.011    0         0    3.39 die   13_release.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -36,7 +38,9 @@ left DRC out. Runs 04 to 07 built the flow of commits ``af60bcc``,
 ``5bda000``. The area of run 01 is the
 synthesized cell and macro area.
 
-Run 09 built commit ``4b66084`` and was read by the whole sign-off. The
+Run 09 built commit ``4b66084`` and was read by the whole sign-off. Run
+13 built commit ``e186101`` (RTL of ``4b66084``, and the ECO revisions'
+patched RTL in row 13e) and is the release run. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's

@@ -30,11 +30,11 @@ reason = "the rounding change adds gates at the format stage only; ports, pins, 
 # ECO size
 # ---------------------------------------------------------------------------
 
-# At most 1% of the 45,296 cells placed in the base revision may move.
+# At most 1% of the 45,064 cells placed in the base revision (run 13) may move.
 [[goal]]
 figure = "cells_added"
 max = 250
 
 [[goal]]
 figure = "cells_moved"
-max = 452
+max = 450

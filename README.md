@@ -4,61 +4,80 @@ Hymettus-CBF is one slice of the receive channelizer and beam-to-port routing sw
 
 ![Routed block](runs/layout.png)
 
-The picture is the GDS of run 07 (`make signoff` from an empty build folder, flow of commit `5bda000`), metals and cell outlines only. The tap banks are at the west, the FFT fills the centre around the north-south crossing channel of the downlink bus, and the page and map banks stand in the east column.
+The picture is the GDS of the base revision from run 13, metals and cell outlines only. The tap banks are at the west, the FFT fills the centre around the north-south crossing channel of the downlink bus, and the page and map banks stand in the east column.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Run 13 built it: one `make signoff NUM_THREADS=7 SIGNOFF_ARGS=--record` from an empty build folder on a clean clone of the flow commit `e186101`, which built the base revision, the rounding revision on the base's routed database, the revision with both ECOs on the rounding revision's, the hand-off views of the base and of the revision with both ECOs, the sign-off of every revision and the project's own checks (`runs/13_release.rst`). The commits after `e186101` change documents and records, and one make rule: run 13 wrote the ECO revision's hand-off views over the base's, because `HANDOFF_DIR` is exported, so commit `4977f06` gives each revision its own folder, and the views and their check were built again by `make handoff` and `make check-abstract` on run 13's databases.
+
+Two revisions are delivered:
+
+- **Base**: the RTL frozen at `112c468` with the register port fix of `4b66084` (`runs/08_register_port.rst`). `SIGNOFF PASS`, 28 checks passed.
+- **Both ECOs**: the base with round-half-even and symmetric saturation at the output (`eco/rounding/`) and the hop guard (`eco/hop_guard/`). `SIGNOFF PASS`, 29 checks passed, with its `[frozen]` table against the rounding revision and its cell goals.
+
+Both delivered configurations also passed `signoff run --release` on run 13's databases (29 and 30 checks passed). The rounding revision alone is the intermediate step. It passed function, logic and timing (`SIGNOFF PARTIAL`, 19 checks passed, the rest not run by design).
 
 ## Targets and results
 
-The figures below are the sign-off command's, from the whole run 07 (both modes, every group; `runs/07_sram_retune.rst`), unless the row names another run. Run 07 built the flow of commit `5bda000` on the RTL of `112c468`. The block is **not signed off**: that run ended `SIGNOFF OPEN`: 28 checks passed, and `electrical` is open with the two items of `signoff/pending`. Runs 04 to 06 and their records (`runs/index.rst`) show the way there.
+The figures are the sign-off command's, from run 13, unless the row names another source. The lock check does not apply in a clone outside the project's folder, so it ran on its own in the project's folder and passed.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Base | Both ECOs | State |
 |---|---|---|---|---|
-| Clock | 140 MHz (7.1428 ns) | 7.1428 ns in `func` | run 07, `5bda000` | met |
-| Setup, slow corner, 5% OCV, 0.21 ns uncertainty | slack >= 0 | +0.245 ns (func), TNS 0; +3.287 ns (scan_shift) | run 07, `5bda000` | met |
-| Hold, all corners, 50 ps uncertainty | slack >= 0 | +0.096 ns slow, +0.075 ns typical, +0.020 ns fast, TNS 0 | run 07, `5bda000` | met |
-| Throughput | 2 clocks per output | 2.0000 | run 07 (bench), `5bda000` | met |
-| Latency, first input to first routed output | at most 1,200, fixed | 1,057, spread 0 | run 07 (bench), `5bda000` | met |
-| Size | about 31,000 cells | 34,132 synthesized cells at TAPS 6 (12 macros); 45,296 placed instances without fill | run 07, `5bda000` | nearest TAPS, 10% over |
-| Outline | 1.5:1, east-west long | 2,230.08 x 1,485.54 um (1.5012) core, 2,250.24 x 1,508.22 um die | run 07, `5bda000` | met |
-| Starting utilization | 46% | 46.04% | run 07 (`make check-targets`), `5bda000` | met |
-| Final utilization | -- | 53.18% | run 07, `5bda000` | recorded |
-| Signal layers | Metal1 to Metal5 | no net above Metal5 | run 07, `5bda000` | met |
-| Supply | Metal5 and TopMetal1, nothing on TopMetal2 | straps on both, no TopMetal2 shape | run 07 (`make check-targets`), `5bda000` | met |
-| Static IR drop | 3% per rail | 0.280% on VDD, 0.268% on VSS | run 07, `5bda000` | met |
-| DRC, LVS | no marker, match | 0 DRC markers (862 rules); LVS match, 168,299 instances | run 07, `5bda000` | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 2 slew pins and 1 capacitance pin over at slow, worst 3.070 ns against 2.507 ns and 324.1 fF against 300 fF | run 07, `5bda000` | open |
-| Port register clock skew | 300 ps, 500 ps with macros | 0.380 ns at slow (with macros: 0.5 ns) | run 07, `5bda000` | met |
-| Clock-pin slew, typical | 150 ps | 64 ps | run 07, `5bda000` | met |
-| SRAM clock lead | 0.5 to 1.0 ns early | 0.592 to 0.830 ns early at slow, 0.278 to 0.367 ns at fast | run 07 (`make check-targets`), `5bda000` | met |
-| Spare gates, clock leaves, density in the switch strip and the control corner | six kinds; six sinks; below 55% | 72 gates of all six kinds; no leaf over six sinks; 48.5% and 20.3% | run 07 (`make check-targets`), `5bda000` | met |
-| Format stage setup slack | at least 2.5 ns | +5.077 ns | run 07 (`make check-format`), `5bda000` | met |
-| Power (workload, typical) | -- | 145.3 mW, clock 52.6 mW | run 07, `5bda000` | recorded |
+| Clock | 140 MHz (7.1428 ns) | 7.1428 ns | 7.1428 ns | met |
+| Setup, slow corner, 5% OCV, 0.21 ns uncertainty | slack >= 0 | +0.174 ns, TNS 0; scan_shift +4.001 ns | +0.170 ns, TNS 0; scan_shift +2.389 ns | met |
+| Setup, typical and fast | slack >= 0 | +2.069 ns, +2.408 ns | +2.070 ns, +2.409 ns | met |
+| Hold, all corners, 50 ps uncertainty | slack >= 0 | +0.109 ns slow, +0.068 ns typical, +0.012 ns fast, TNS 0 | +0.107 ns slow, +0.067 ns typical, +0.011 ns fast, TNS 0 | met |
+| Throughput | 2 clocks per output | 2.0000 | 2.0000 | met |
+| Latency, first input to first routed output | at most 1,200, fixed | 1,057, spread 0 | 1,057, spread 0 | met |
+| Size | about 34,000 cells and 12 macros at TAPS 6 (specification, section 5.2) | 34,366 synthesized cells, 12 macros; 45,064 placed cells without fill | 34,615 synthesized cells (the patched RTL), 45,174 placed cells without fill | met |
+| ECO cells added, moved | at most 250, at most 1% of the base's placed cells | -- | rounding 144 added, 62 removed, 0 moved; hop guard 35 added, 13 removed, 1 resized, 0 moved (sign-off's counts against each start) | met |
+| Outline | reserved 2,250.24 x 1,508.22 um die (3,393,857 um2, goal at most 3,400,000) | 2,230.08 x 1,485.54 um core (1.5012), die as reserved | same | met |
+| Starting utilization | 46% | 46.10% | -- | met |
+| Final utilization | -- | 52.98% | 53.01% | recorded |
+| Signal layers | Metal1 to Metal5 | no net above Metal5 | same | met |
+| Supply | Metal5 and TopMetal1, nothing on TopMetal2 | straps on both, no TopMetal2 shape | grid shapes equal to the base's | met |
+| Static IR drop | 3% per rail | 0.281% VDD, 0.250% VSS | 0.282% VDD, 0.251% VSS | met |
+| DRC, LVS | no marker, match | 0 DRC markers; LVS match, 168,651 instances | 0 DRC markers; LVS match, 168,726 instances | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over | met |
+| Clock skew of `clk`, slow | aim 0.35 ns | 0.526 ns (sign-off), 0.506 ns (own table) | tree frozen | open (aim) |
+| Port register clock skew | 300 ps, 500 ps with macros | 0.227 ns at slow | 0.226 ns at slow | met |
+| Clock-pin slew, typical | 150 ps | 127 ps | 127 ps | met |
+| SRAM clock lead | 0.5 to 1.0 ns early | 0.628 to 0.878 ns early at slow, 0.233 to 0.373 ns at fast (`make check-targets`) | tree frozen | met |
+| Format stage setup slack (base) | at least 2.5 ns | +4.950 ns (`make check-format`) | -- | met |
+| Equivalence with its RTL | proved | equiv and rtl pass | equiv and rtl pass against the patched RTL; rounding revision likewise | met |
+| Power (workload, typical) | -- | 144.3 mW, clock 51.9 mW | 144.5 mW, clock 51.9 mW | recorded |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written; Liberty model port slacks within 20 ps of the flat block at fast, not at slow (81 ports over, worst 67 ps) | all written; fast within 20 ps, slow 95 ports over, worst 67 ps | open at slow |
+| Flow's final slack against sign-off | within about 30 ps | setup +0.174 against +0.174, hold fast +0.002 against +0.012 | hold fast +0.002 against +0.011; setup read -1.798 ns by the flow on `scan_en` paths that sign-off does not time (see Open) | met |
 
 ## Status
 
-The RTL is frozen at commit `112c468` (`doc/specification.rst`, section 11); an RTL change now needs a reason from a report, a review or a failing test, recorded in `runs/`.
-
-Closed in run 07: every sign-off check except `electrical` passed in both modes, among them timing at all three corners, DRC, LVS, IR drop, clocks, crossings, equivalence with the synthesized netlist and with the RTL, gate-level simulation, coverage and mutants; and every project check (`make checks`), among them all requirement targets of `make check-targets`.
+Closed in run 13: the base revision is signed off (`SIGNOFF PASS`) in both modes, every group, from one clean build. Design review finding 15 (register port at intermediate clock ratios) is closed by the engaged level of `4b66084` and its bench run `test=reg_ratios` at 60, 97, 250 and 400 ns and a period drawn per seed. The flow now extracts per corner as sign-off does, and its final slacks fall within 10 ps of sign-off's. A last repair stage on the final extraction cleared the slew and capacitance misses of runs 06, 07 and 09.
 
 Open:
-- `electrical`: 2 slew pins and 1 capacitance pin at slow (worst 3.070 ns against 2.507 ns, 324.1 fF against 300 fF), rows of `signoff/pending` with their causes. A repair round on the final extraction, in a session of its own, is the next step (`runs/07_sram_retune.rst`).
-- The register port is specified and verified only at the functional clock ratio and at a ten times slower `clk` (`doc/design_review.rst`, finding 15).
+- `check-abstract`: the slow Liberty models miss the 20 ps match with the flat block on 81 ports of the base and 95 of the revision with both ECOs, worst `hop_strobe` setup 67 ps (model optimistic) and hold 36 ps. The models are characterized with an ideal clock edge, while the port budgets drive `clk` from a `buf_4` into about 186 fF (0.31 ns of slew). The fast models pass. A chip-level slow-corner input setup slack under 70 ps must be confirmed on the netlist and SPEF (`doc/integration.rst`). Row in `signoff/pending`.
+- Clock skew of `clk` is 0.526 ns at slow, against an aim of 0.35 ns. A balancing of the tree's branches reached 0.273 ns at the tree stage but cost 0.21 ns of setup at the route stage, and was not adopted (`runs/11_clock_tree_trial.rst`). The tree is now frozen for the ECO revisions.
+- In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, the only net of the enable tree with fewer than eight loads, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. The ECO stage should hang a new flop's scan enable on a leaf of the tree through a buffer of its own.
+- Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs), met but thin.
+- The rounding revision was signed off for function, logic and timing only, as planned; its cell goals were counted by its `frozen` check (144 added, 0 moved) but the goals group did not run.
+- The patched bench cannot reach exactly full-scale samples at the gain stage, so unity and maximum gain are tested on samples of magnitude 16,384 or more, and the model's own test covers 32,767 and -32,768. A write of `HOP_GUARD` exactly at the deciding cycle is not among the directed cases (`doc/design_review.rst`, finding 24).
 - The edge-row floorplan, better under reduced routing capacity, is not adopted (`runs/floorplan_comparison.rst`).
-- The cell count is 10% over the planned 31,000 even at TAPS 6; the FFT holds 55% of the cells.
-- The two ECOs and the hand-off views are not started.
+- The project's clock tables (`make clocks`) read the nominal extraction at both corners, while sign-off and the flow's reports read the capacitance per corner.
 
 ## Using the repository
 
-The tools needed are those of the machine image: `signoff` (the sign-off command, which judges every result), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
+The tools needed are those of the machine image: `signoff` (the sign-off command, which judges every result and which the project needs), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the kept-bit check, the four-state reset check, and the self-test of those two checks |
-| `make signoff` | every stage from synthesis to GDS, the clock tables, the whole sign-off run (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) and the project's own checks; fails if either fails |
-| `make place` | synthesis, floorplan, scan replacement, power grid, spare gates, macro input buffers and placement |
-| `make route` | scan stitching, clock trees with the early SRAM clock, timing repair at both corners, global and detailed routing |
-| `make final` | SRAM clock retune and repair on the route stage's extraction, fill, final netlist, DEF and GDS |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the kept-bit check, the four-state reset check, and the self-test of those two checks |
+| `make signoff` | the base to GDS, its clock tables, its whole sign-off beside both ECO stages and their sign-off, the hand-off views of the base and of the revision with both ECOs, and the project's own checks; fails if any part fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make place`, `make route`, `make final` | the base's stages to placement, to detailed routing, and the finish and repair stages to the final views |
+| `make eco-rounding`, `make eco-hop_guard` | the ECO revisions on their start's routed database, in `build/eco_rounding/` and `build/eco_hop_guard/` |
+| `make eco-bench ECO=rounding` | the patched RTL of a revision in a copy, with sign-off's bench and coverage checks on it |
+| `make handoff` | GDS, LEF abstract, Liberty models at slow, typical and fast, netlist, SPEF per corner and SDC per mode of the build folder, in `BUILD_DIR/handoff/` |
 | `make clocks CLOCK_STAGE=6_final` | insertion delay, skew, port registers and SRAM clock lead per corner (`scripts/report_clocks.tcl`) |
 | `make checks` | the project's own checks: kept guard bits, four-state reset check, scan flush of the final netlist, requirement targets, format stage slack, and a self-test that puts one fault into a copy of each check's input |
+| `make check-abstract`, `make check-frozen-grid` | the Liberty model's port slacks against the flat block's, and the ECO revisions' macros and power grid against their start's |
 
 `make ci` is the test command. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes. `signoff run signoff/hymettus_cbf.toml -D layout=build/NAME` reads another build folder.
 
@@ -68,10 +87,11 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, and the generated coefficient and twiddle tables |
 | `tb/`, `tests/` | top-level testbench, generated test inputs (`tests/cases/`), unit benches, scan and reset check benches |
-| `model/` | bit-exact reference model, coefficient generator and its self-test |
+| `eco/` | the RTL and bench patch of each ECO revision |
+| `model/` | bit-exact reference model with the rounding option, coefficient generator and its self-test |
 | `constraints/` | SDC by mode: `func` for the flow, `func_held` for sign-off's functional mode, `scan_shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make settings |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and hand-off stages, and the make settings |
 | `scripts/` | own checks, clock tables, the self-test and the landing check driver |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration of each revision, the common part, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records, the layout picture and the recorded sign-off figures (`signoff.csv`) |
