@@ -47,7 +47,7 @@ The figures are the sign-off command's, from run 13, unless the row names anothe
 | Equivalence with its RTL | proved | equiv and rtl pass | equiv and rtl pass against the patched RTL; rounding revision likewise | met |
 | Power (workload, typical) | -- | 144.3 mW, clock 51.9 mW | 144.5 mW, clock 51.9 mW | recorded |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written; Liberty model port slacks within 20 ps of the flat block at fast, not at slow (81 ports over, worst 67 ps) | all written; fast within 20 ps, slow 95 ports over, worst 67 ps | open at slow |
-| Flow's final slack against sign-off | within about 30 ps | setup +0.174 against +0.174, hold fast +0.002 against +0.012 | hold fast +0.002 against +0.011; setup read -1.798 ns by the flow on `scan_en` paths that sign-off does not time (see Open) | met |
+| Flow's final slack against sign-off | within about 30 ps | setup +0.174 against +0.174, hold fast +0.002 against +0.012 | hold fast +0.002 against +0.011; setup read -1.798 ns by the flow on `scan_en` paths that sign-off does not time (see Open) | met on clock-to-clock paths |
 
 ## Status
 
@@ -56,7 +56,7 @@ Closed in run 13: the base revision is signed off (`SIGNOFF PASS`) in both modes
 Open:
 - `check-abstract`: the slow Liberty models miss the 20 ps match with the flat block on 81 ports of the base and 95 of the revision with both ECOs, worst `hop_strobe` setup 67 ps (model optimistic) and hold 36 ps. The models are characterized with an ideal clock edge, while the port budgets drive `clk` from a `buf_4` into about 186 fF (0.31 ns of slew). The fast models pass. A chip-level slow-corner input setup slack under 70 ps must be confirmed on the netlist and SPEF (`doc/integration.rst`). Row in `signoff/pending`.
 - Clock skew of `clk` is 0.526 ns at slow, against an aim of 0.35 ns. A balancing of the tree's branches reached 0.273 ns at the tree stage but cost 0.21 ns of setup at the route stage, and was not adopted (`runs/11_clock_tree_trial.rst`). The tree is now frozen for the ECO revisions.
-- In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, the only net of the enable tree with fewer than eight loads, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. The ECO stage should hang a new flop's scan enable on a leaf of the tree through a buffer of its own.
+- In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, where the search for a net with fewer than eight loads, which starts at the enable nets of the flop's chain and climbs a level at a time, ended, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. The ECO stage should hang a new flop's scan enable on a leaf of the tree through a buffer of its own.
 - Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs), met but thin.
 - The rounding revision was signed off for function, logic and timing only, as planned; its cell goals were counted by its `frozen` check (144 added, 0 moved) but the goals group did not run.
 - The patched bench cannot reach exactly full-scale samples at the gain stage, so unity and maximum gain are tested on samples of magnitude 16,384 or more, and the model's own test covers 32,767 and -32,768. A write of `HOP_GUARD` exactly at the deciding cycle is not among the directed cases (`doc/design_review.rst`, finding 24).
