@@ -68,6 +68,6 @@ check-format:
 # ---------------------------------------------------------------------------
 
 # Each check above must fail on a copy of its input with one fault put in.
-# SELFTEST_CASES picks the cases (keep xcheck scan targets).
+# SELFTEST_CASES picks the cases (keep xcheck scan targets format grid abstract).
 check-selftest:
 	@bash scripts/selftest_checks.sh
