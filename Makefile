@@ -200,7 +200,7 @@ $(BUILD_DIR)/6_1_final.odb: $(STAMPS)/finish.sha
 # The last repair round reads the finish stage's extraction in a session of
 # its own and writes the final views.
 FINAL_INPUTS := flow/repair.tcl flow/routed.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_1_final.odb
-FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FINAL_DRV_MARGIN) $(DROUTE_END_ITER) \
+FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FINAL_DRV_MARGIN) $(HOLD_MARGIN_FINAL) $(DROUTE_END_ITER) \
   $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(SC_GDS) $(SRAM_GDS)
 
 final: $(BUILD_DIR)/6_final.gds
@@ -222,7 +222,8 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 # Every stage to GDS and the clock tables of the base, then the base's
 # whole sign-off run beside both ECO revisions and their sign-off, the
 # hand-off views of the base and of the revision with both ECOs, and the
-# project's own checks, which run even when sign-off fails. The target fails
+# project's own checks, the rotator products proof of every revision among
+# them, which run even when sign-off fails. The target fails
 # if any part does. SIGNOFF_ARGS=--record writes the figures of every
 # configuration to runs/signoff.csv.
 # HANDOFF_DIR is exported, so each revision names its own.
@@ -236,8 +237,10 @@ signoff: final picture
 	$(MAKE) handoff BUILD_DIR=$(ECO_HOP_GUARD_DIR) HANDOFF_DIR=$(ECO_HOP_GUARD_DIR)/handoff || status=1; \
 	wait; cat $(LOGS)/signoff_base.log; \
 	[ "$$(cat $(LOGS)/signoff_base.status)" = 0 ] || status=1; \
-	$(MAKE) -k checks check-abstract || status=1; \
+	$(MAKE) -k checks check-abstract check-products check-products-selftest || status=1; \
 	$(MAKE) -k check-abstract BUILD_DIR=$(ECO_HOP_GUARD_DIR) HANDOFF_DIR=$(ECO_HOP_GUARD_DIR)/handoff || status=1; \
+	$(MAKE) check-products BUILD_DIR=$(ECO_ROUNDING_DIR) || status=1; \
+	$(MAKE) check-products BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -264,4 +267,5 @@ include flow/checks.mk
 include flow/ci.mk
 include flow/eco_bench.mk
 include flow/eco.mk
+include flow/equiv.mk
 include flow/handoff.mk

@@ -113,17 +113,18 @@ slices from the same ``clk`` tree, balanced to that arrival. A budget's
 maximum delay counts from the late arrival, and its minimum delay from the
 early arrival, each with the 5% derate of the sign-off corners.
 
-The arrivals are measured from the block's clock pin with an ideal edge,
-so the chip adds its own arrival at that pin. Each timing model states
-them in its header. The arrivals of the base revision in run 13 are
-listed in the following table.
+The arrivals are measured from the block's clock pin with the clock
+transition that the timing model assumes (section 9.2), so the chip adds
+its own arrival at that pin. Each timing model states them in its header.
+The arrivals in the base revision's models, built from the final database
+of run 13, are listed in the following table.
 
 ==========  ==========================  ==========================
 Corner      ``clk``, early and late     ``reg_clk``, early and late
 ==========  ==========================  ==========================
-slow        1.822 ns, 2.014 ns          0.440 ns, 0.486 ns
-typical     1.184 ns, 1.309 ns          0.285 ns, 0.315 ns
-fast        0.826 ns, 0.913 ns          0.199 ns, 0.220 ns
+slow        1.929 ns, 2.132 ns          0.487 ns, 0.538 ns
+typical     1.241 ns, 1.371 ns          0.310 ns, 0.343 ns
+fast        0.855 ns, 0.945 ns          0.212 ns, 0.235 ns
 ==========  ==========================  ==========================
 
 ``rst_n``, ``reg_rst_n`` and ``test_mode`` have no budget. They are bounded
@@ -190,10 +191,16 @@ the other ports keep their functional budgets.
 The timing models describe the functional mode only, with ``scan_en`` and
 ``test_mode`` held low, so they carry no arc from either pin. Scan shift is
 timed on the block's netlist with its parasitics and the ``scan_shift``
-constraints among the views.
+constraints among the views. The ``scan_enable`` constraints time the
+``scan_en`` tree at the functional periods, with ``scan_en`` arriving at
+40% of the ``clk`` period, so a chip that switches ``scan_en`` at speed
+must meet that budget.
 
 9 Hand-off views
 ================
+
+9.1 Views
+---------
 
 ``make handoff`` writes the views from the final database of a build
 folder into its ``handoff`` folder. It builds no stage itself, so it runs
@@ -215,38 +222,115 @@ File                                 Contents
 ``hymettus_cbf_fast.spef``           parasitics with 0.88 times the extracted capacitance
 ``hymettus_cbf_func.sdc``            functional constraints, test pins held low, clocks propagated
 ``hymettus_cbf_scan_shift.sdc``      scan shift constraints, clocks propagated
+``hymettus_cbf_scan_enable.sdc``     scan enable tree at the functional periods, ``test_mode`` high
 ===================================  ================================================================
 
 The SDC files keep the budgets' reference to the mean register arrival,
 so they must be read on the block's netlist, where the registers are, and
 with the sign-off helper that the project's constraints source.
 
+9.2 Timing models
+-----------------
+
 Each timing model is written by OpenROAD in a session with its corner
 alone, from the final database, that corner's parasitics and the
 functional constraints without the driving cells. A driving cell would be
 counted into every arc, and the chip's own driver would then be counted
-twice. The tool sets the derates aside while it writes a model, so the
-setup and hold arcs of the inputs are corrected afterwards. Each gets the
-difference between the port's nominal and derated slack under the
-budgets, with the budgets' driver on the input, less the shift of the
-port's own arrival, which the chip computes itself. Clock-to-output arcs
-need no correction, because the chip's derates apply to them.
+twice. Every input, ``clk`` and ``reg_clk`` included, is instead given the
+transition that the budgets' driver, a ``sg13g2_buf_4``, gives into that
+port's load. These transitions are measured on the flat block at each
+corner, in a session ahead of the model's, under the functional
+constraints with their driver. The tool sets the derates aside while it
+writes a model, so the setup and hold arcs of the inputs are corrected
+afterwards. Each gets the difference between the port's nominal and
+derated slack under the budgets, with the budgets' driver on the input,
+less the shift of the port's own arrival, which the chip computes itself.
+Clock-to-output arcs need no correction, because the chip's derates apply
+to them.
+
+The clock transitions that the models assume are listed in the following
+table. Each model states them in its header, together with the way they
+were obtained. They are the same for both revisions.
+
+==========  ============================  ============================
+Corner      ``clk``, rise and fall        ``reg_clk``, rise and fall
+==========  ============================  ============================
+slow        0.263 ns, 0.217 ns            0.084 ns, 0.070 ns
+typical     0.158 ns, 0.122 ns            0.053 ns, 0.042 ns
+fast        0.092 ns, 0.075 ns            0.034 ns, 0.028 ns
+==========  ============================  ============================
+
+The arcs do not depend on the transition at the clock pins, so a chip's
+timer cannot see a clock transition other than the assumed one. Its effect
+was measured on the base revision by building the models with both clocks
+at 0.25 ns and at 0.35 ns at the slow corner (0.15 ns and 0.25 ns typical,
+0.10 ns and 0.20 ns fast) and timing every port of each in the wrapper of
+section 9.3. The change of the port slacks for 100 ps more clock transition
+is given in the following table. The budgets count from the mean register
+arrival, which moves with the transition too, so most of the effect cancels.
+
+==========  ====================  ====================  ====================  ====================
+Corner      ``clk`` inputs,       ``clk`` outputs,      ``reg_clk`` inputs,   ``reg_clk`` outputs,
+            setup and hold        setup and hold        setup and hold        setup and hold
+==========  ====================  ====================  ====================  ====================
+slow        -4.2 to +1.5 ps,      -4.7 to +1.5 ps,      -3.4 ps, -3.4 ps      0.0 ps, 0.0 ps
+            -7.6 to -1.3 ps       -1.4 to +4.3 ps
+typical     -3.3 to -2.2 ps,      -0.5 to +0.7 ps,      -2.7 ps, -2.8 ps      -0.1 ps, 0.0 ps
+            -3.1 to -1.9 ps       -0.7 to +0.4 ps
+fast        -2.7 to +0.9 ps,      -3.2 to +0.7 ps,      -2.4 ps, -2.4 ps      0.0 ps, 0.0 ps
+            -5.2 to -1.3 ps       -0.7 to +2.9 ps
+==========  ====================  ====================  ====================  ====================
+
+A chip whose clock transitions at the block's pins stay within 100 ps of
+the table at every corner may therefore use the models as built, since by
+these figures no port slack then moves by more than 8 ps. A chip that gives either clock a
+transition outside that band must rebuild the models with its own
+transition, after ``make handoff`` on the same build folder, for example
+``make handoff-models CLOCK_TRANSITION_slow=0.45``. ``CLOCK_TRANSITION_slow``,
+``CLOCK_TRANSITION_typ`` and ``CLOCK_TRANSITION_fast`` set the rise and
+fall transition of both clocks at that corner in ns, and the model's
+header then names the variable as the source.
+
+The data inputs assume the transition of the same driver into their own
+pins. It matters most where a pin carries a long wire. At ``hop_strobe``,
+whose pin carries 80 fF, the driver's 0.15 ns at the slow corner moved the
+setup slack by 81 ps and the hold slack by 70 ps against an ideal edge. A
+chip that drives a data input much more weakly or strongly than a
+``sg13g2_buf_4`` must therefore time that input on the block's netlist and
+parasitics.
+
+9.3 Check against the flat block
+--------------------------------
 
 ``make check-abstract`` times the LEF and the Liberty model in a wrapper
 whose ports meet the block's pins directly, under the functional budgets,
 and compares the worst setup and hold slack of every port with the flat
-netlist's at the same corner. It fails when any port differs by more than
-20 ps. On the base revision of run 13 every port agreed within 20 ps at
-the fast corner. At the slow corner 81 of 1,506 slacks were over the
-limit (95 for the revision with both ECOs), mostly setup slacks at
-inputs with the model better than the flat block, the worst 67 ps in
-setup and 36 ps in hold at ``hop_strobe``. The typical models were not
-compared. The difference is
-largest where the budgets' weak clock driver matters most. That driver
-gives ``clk`` a slew of 0.31 ns into the pin's 186 fF at the slow corner,
-while the models are characterized with an ideal clock edge. A slow-corner
-setup slack below 70 ps at an input must therefore be confirmed with the
-block's netlist and parasitics.
+netlist's at the same corner, at the slow, typical and fast corner. It
+fails when any port differs by more than 20 ps, or when a model's header
+states no clock transition.
+
+The models of run 13 assumed an ideal edge at every input, so at the
+slow corner the model of ``hop_strobe`` was 67 ps better in setup and
+36 ps worse in hold than the flat block. On the base revision, the clock's
+transition alone moved that port's model slacks by 2 ps in setup and
+22 ps in hold, and left 34 ports over the limit. The data pins'
+transitions alone left 420, mostly in hold. The following table compares
+the models of run 13 with the models that assume all measured
+transitions, both from the final databases of run 13. A difference is the
+model's slack less the flat block's.
+
+==========  ========  ==============================  ==============================
+Revision    Corner    Run 13 models, worst            Measured transitions, worst
+                      difference and ports over       difference and ports over
+                      20 ps                           20 ps
+==========  ========  ==============================  ==============================
+base        slow      +67 ps (``hop_strobe``), 81     -17 ps (``scan_out[5]``), 0
+base        typical   +32 ps (``hop_strobe``), 1      -11 ps (``scan_out[14]``), 0
+base        fast      +13 ps (``hop_strobe``), 0      -8 ps (``scan_out[14]``), 0
+both ECOs   slow      +67 ps (``hop_strobe``), 95     -17 ps (``scan_out[5]``), 0
+both ECOs   typical   +32 ps (``hop_strobe``), 1      -11 ps (``scan_out[14]``), 0
+both ECOs   fast      +13 ps (``hop_strobe``), 0      -8 ps (``scan_out[14]``), 0
+==========  ========  ==============================  ==============================
 
 10 Revisions
 ============

@@ -520,15 +520,26 @@ fast, 1.32 V, -40 C         hold          ``fast_1p32V_m40C`` (cells),
                                           ``fast_1p32V_m55C`` (macros)
 ==========================  ============  =================================
 
-The two modes are listed in the following table. The clocks are
-asynchronous to each other in both.
+The three modes are listed in the following table. The clocks are
+asynchronous to each other in every mode.
 
-==============  ============  ============  ===========  ===============
-Mode            ``clk``       ``reg_clk``   ``scan_en``  ``test_mode``
-==============  ============  ============  ===========  ===============
-``func``        7.1428 ns     40 ns         0            0
-``scan_shift``  40 ns         40 ns         1            1
-==============  ============  ============  ===========  ===============
+===============  ============  ============  ===========  ===============
+Mode             ``clk``       ``reg_clk``   ``scan_en``  ``test_mode``
+===============  ============  ============  ===========  ===============
+``func``         7.1428 ns     40 ns         0            0
+``scan_shift``   40 ns         40 ns         1            1
+``scan_enable``  7.1428 ns     40 ns         free         1
+===============  ============  ============  ===========  ===============
+
+The ``scan_enable`` mode times the scan enable tree, which ``func`` holds
+low and ``scan_shift`` holds high. It reads
+``constraints/hymettus_cbf_scan_enable.sdc``, with the functional periods,
+margins and port budgets, so the tree must close at speed from its input
+delay of 40% of the ``clk`` period. At the shift period the tree has more
+than 17 ns of slack, so a weak buffer on its trunk would still pass there.
+A slew limit in the constraints cannot stand in for this check, because it
+binds every net alike, and functional nets already reach 1.72 ns at the
+slow corner.
 
 9.2 Port budgets
 ----------------
@@ -795,8 +806,18 @@ incrementally. ``flow/eco_finish.tcl`` repairs on the extraction per
 corner, fills and writes the final views. A new flop goes only on a leaf that
 traces to the same root as its clock in the new netlist (the clock port,
 or the same clock gate), and only into a chain of the same clock port, a
-different chain for each new flop. Its scan enable joins the nearest net
-of the domain's enable tree with fewer than eight loads, and its reset
+different chain for each new flop. Its scan enable joins the nearest leaf
+of the domain's scan enable tree, a net that drives only scan enable and
+clock gate enable pins, with six loads or fewer, measured to the leaf's
+nearest pin. The other two places of the fanout limit of 8 are kept for
+antenna diodes of the reroute. A leaf within 150 um takes the flop
+directly. A farther leaf feeds an ``sg13g2_buf_4`` of the flop's own,
+placed beside the leaf's nearest pin, and that buffer's net is a leaf for
+the next new flop. No repair of the ECO stages resizes, splits or moves a
+cell of the tree. The edit stage lists the tree of its start, the tree is
+dont_touch during the repairs, and each stage stops when a tree cell
+changes its master or place or a load leaves its net. The finish stage
+reports the tree's worst slew at the slow corner. The new flop's reset
 joins the synthesized reset net, which the repair round buffers to the
 limits. The sweep of unloaded gates skips dont_touch cells, so the spare
 gates stay, and a new gate of a spare's kind takes a free spare within

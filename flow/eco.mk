@@ -30,17 +30,12 @@ eco-$(1): $(2)/6_final.gds
 
 # Patched copy of the sources, with a design file that leads sign-off into
 # it. Cases and the model stay in the root, since no patch touches them.
-$(2)/stamps/source.sha: scripts/eco_apply.sh $(foreach step,$(5),eco/$(step)/$(step).patch) $(RTL_FILES) FORCE
-	$$(call stamp,scripts/eco_apply.sh $(foreach step,$(5),eco/$(step)/$(step).patch) $(RTL_FILES),$(1))
+$(2)/stamps/source.sha: scripts/eco_apply.sh scripts/move_design_paths.py $(foreach step,$(5),eco/$(step)/$(step).patch) $(RTL_FILES) FORCE
+	$$(call stamp,scripts/eco_apply.sh scripts/move_design_paths.py $(foreach step,$(5),eco/$(step)/$(step).patch) $(RTL_FILES),$(1))
 
 $(2)/design.json: $(2)/stamps/source.sha
 	bash scripts/eco_apply.sh $(1) $(2)/source
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); bench = design["bench"]; \
-	  moved = lambda paths: [sys.argv[2] + "/" + path for path in paths]; \
-	  design["files"], design["inc"] = moved(design["files"]), moved(design["inc"]); \
-	  bench["files"], bench["inc"] = moved(bench["files"]), moved(bench["inc"]); \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(2)/source/design.json $(2)/source $$@
+	python3 scripts/move_design_paths.py $(2)/source/design.json $(2)/source $$@
 
 # Synthesis of the copy with the flow's script and settings
 $(2)/stamps/synth.sha: flow/synth.tcl $(2)/design.json FORCE
@@ -85,14 +80,15 @@ $(eval $(call eco_revision,hop_guard,$(ECO_HOP_GUARD_DIR),$(ECO_ROUNDING_DIR),$(
 # Sign-off and checks
 # ---------------------------------------------------------------------------
 
-# The rounding revision is signed off for function, logic and timing while
-# the hop guard is built on it; the revision with both ECOs gets the whole
-# run. Each has its own output folder, and the target fails if either does.
+# The rounding revision is signed off for function, logic, timing and its
+# goals while the hop guard is built on it. Placement is run for the die
+# area that the goals judge. The revision with both ECOs gets the whole run.
+# Each has its own output folder, and the target fails if either does.
 signoff-eco: eco-rounding
 	@mkdir -p $(ECO_ROUNDING_DIR)/logs
 	status=0; \
 	{ signoff run signoff/$(DESIGN)_rounding.toml -D layout=$(ECO_ROUNDING_DIR) -D start=$(ECO_BASE_DIR) \
-	    --only function,logic,timing --out build/signoff/$(DESIGN)_rounding -j $(NUM_THREADS) $(SIGNOFF_ARGS) \
+	    --only function,logic,timing,placement,goals --out build/signoff/$(DESIGN)_rounding -j $(NUM_THREADS) $(SIGNOFF_ARGS) \
 	    > $(ECO_ROUNDING_DIR)/logs/signoff.log 2>&1; echo $$? > $(ECO_ROUNDING_DIR)/logs/signoff.status; } & \
 	$(MAKE) eco-hop_guard || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_HOP_GUARD_DIR) -D start=$(ECO_ROUNDING_DIR) \

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
-load_checkpoint 6_2_route
+load_extracted 6_2_route
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

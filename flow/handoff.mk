@@ -19,7 +19,7 @@ HANDOFF_RC_SCALES = slow $(CAP_SCALE_SLOW) typ 1.0 fast $(CAP_SCALE_FAST)
 
 export HANDOFF_DIR HANDOFF_RC_SCALES TYP_LIB SRAM_TYP_LIB
 
-.PHONY: handoff check-abstract
+.PHONY: handoff handoff-models check-abstract
 
 # Each session is logged in HANDOFF_DIR, with its time and peak memory.
 define handoff_run
@@ -30,8 +30,20 @@ define handoff_run
 	@cat $(HANDOFF_LOGS)/$(1).time
 endef
 
-handoff_model = $(call handoff_run,handoff_$(1),env CORNERS=$(1) NUM_THREADS=$(HANDOFF_THREADS) \
+# A clock transition other than the measured one, in ns, for clk and
+# reg_clk at that corner (for example CLOCK_TRANSITION_slow = 0.40)
+CLOCK_TRANSITION_slow ?=
+CLOCK_TRANSITION_typ  ?=
+CLOCK_TRANSITION_fast ?=
+
+# The input transitions of a corner are measured in a session before its
+# model's, since OpenSTA keeps a driving cell once set.
+define handoff_model
+$(call handoff_run,handoff_$(1)_transitions,env CORNERS=$(1) HANDOFF_STEP=transitions NUM_THREADS=$(HANDOFF_THREADS) \
   $(HANDOFF_OPENROAD) flow/handoff_timing.tcl)
+$(call handoff_run,handoff_$(1),env CORNERS=$(1) HANDOFF_STEP=model CLOCK_TRANSITION=$(CLOCK_TRANSITION_$(1)) \
+  NUM_THREADS=$(HANDOFF_THREADS) $(HANDOFF_OPENROAD) flow/handoff_timing.tcl)
+endef
 
 # ---------------------------------------------------------------------------
 # Views
@@ -48,6 +60,14 @@ handoff:
 	$(call handoff_model,fast)
 	@ls -l $(HANDOFF_DIR) | grep -v '^total'
 
+# The timing models alone, from the views of an earlier make handoff
+handoff-models:
+	@for file in $(BUILD_DIR)/6_final.odb $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/work/$(DESIGN)_func_model.sdc; do \
+	  test -f $$file || { echo "handoff-models: no $$file"; exit 1; }; done
+	$(call handoff_model,slow)
+	$(call handoff_model,typ)
+	$(call handoff_model,fast)
+
 # ---------------------------------------------------------------------------
 # Abstract against the flat block
 # ---------------------------------------------------------------------------
@@ -56,7 +76,7 @@ handoff:
 # those of the flat final netlist, at each corner of ABSTRACT_CORNERS, each
 # side in a session of its own. ABSTRACT_LIB_slow (typ, fast) names another
 # model for that corner.
-ABSTRACT_CORNERS   ?= slow fast
+ABSTRACT_CORNERS   ?= slow typ fast
 ABSTRACT_TOLERANCE ?= 0.020
 ABSTRACT_CHECK_DIR ?= $(HANDOFF_DIR)/check
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
-load_checkpoint 6_1_final
+load_extracted 6_1_final
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -17,13 +17,14 @@ set block [ord::get_db_block]
 # The finish stage routes what its repair changed, which can leave new long
 # nets over their limits. This round reads the finish stage's extraction,
 # made in a session of its own, since extraction in the router's session
-# drops the router's patches. Hold is repaired only where it fails.
+# drops the router's patches. Hold is repaired to a margin, since the
+# reroute below and sign-off's own extraction move it by some picoseconds.
 remove_fillers
 
 set changed_cells [eco_round 6_1_final {
   repair_design -slew_margin $::env(FINAL_DRV_MARGIN) -cap_margin $::env(FINAL_DRV_MARGIN)
   buffer_drivers_over_limits $::env(DRIVE_BUFFER)
-  repair_timing -hold
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FINAL)
   list
 }]
 

@@ -39,6 +39,18 @@ proc read_corner_parasitics {name} {
   }
 }
 
+# The SDC picks the port budgets' reference register (at_mean_arrival) once,
+# when it is read, and it can't be replaced in the session. Read before any
+# parasitics, it picked a register 0.26 ns late at slow in run 13's finish
+# stage, so the extraction NAME is read first, as sign-off reads it.
+proc load_extracted {name} {
+  global build
+  read_db $build/$name.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_corner_parasitics $name
+  read_constraints $::env(SDC_FILE)
+}
+
 # ---------------------------------------------------------------------------
 # Repair round
 # ---------------------------------------------------------------------------

@@ -36,8 +36,10 @@ CLK_PERIOD   := 7.1428
 # Constraints
 # ---------------------------------------------------------------------------
 
+# The stages read the functional SDC, which sources the common one. The
+# sign-off modes' own files are left out, so that a new mode rebuilds no stage.
 SDC_FILE     := constraints/$(DESIGN)_func.sdc
-SDC_FILES    := $(wildcard constraints/$(DESIGN)_*.sdc)
+SDC_FILES    := $(SDC_FILE) constraints/$(DESIGN)_common.sdc
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -110,6 +112,10 @@ DRIVE_BUFFER         := sg13g2_buf_4
 # global-route estimate that the route stage repairs against.
 HOLD_MARGIN_ROUTE    := 0.1
 
+# The last repair's hold margin (ns). The finish stage's reroute took 4 ps
+# of fast-corner hold in run 13, and sign-off is held to 20 ps.
+HOLD_MARGIN_FINAL    := 0.04
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
@@ -138,7 +144,7 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   CORE_WIDTH CORE_HEIGHT MACRO_HALO MACRO_CHANNEL CAPTURE_ROWS SWITCH_STRIP \
   CROSSING_WIDTH FLOORPLAN_VARIANT MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS PLACE_DENSITY \
   FAST_LIB SRAM_FAST_LIB SC_GDS SRAM_GDS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
-  SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
+  SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE HOLD_MARGIN_FINAL ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS
 
 export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER

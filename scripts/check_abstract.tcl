@@ -71,6 +71,9 @@ if {$side eq "flat"} {
   read_lef $::env(SRAM_LEF)
   read_verilog $handoff/$design.v
   link_design $design
+  if {![file exists $handoff/${design}_$corner.spef]} {
+    fail "no parasitics $handoff/${design}_$corner.spef in the hand-off"
+  }
   read_spef $handoff/${design}_$corner.spef
 
   set ::clock_tree_built 1
@@ -216,14 +219,19 @@ dict for {pin direction} $lef_pins {
 # inside the block. Each delay is then moved by the arrival at the block's
 # clock pin plus the early (-min) or late (-max) register arrival from that
 # pin, which the model's header gives.
-set header [string range [read_text $library] 0 400]
+set header [string range [read_text $library] 0 2000]
+regexp -line {^/\* mean register clock arrival, .*$} $header arrival_line
 foreach clock {clk reg_clk} {
-  if {![regexp "$clock (\[-0-9.\]+) (\[-0-9.\]+) ns" $header whole early late]} {
+  if {![info exists arrival_line] || ![regexp " $clock (\[-0-9.\]+) (\[-0-9.\]+) ns" $arrival_line whole early late]} {
     fail "$library gives no mean register clock arrival for $clock"
   }
   set register_arrival($clock,min) $early
   set register_arrival($clock,max) $late
 }
+
+# A model must state the clock transition that it was built for.
+set transition_line ""
+regexp -line {^/\* clock transition, rise and fall: (.*) \*/$} $header whole transition_line
 
 rename set_input_delay  sta_set_input_delay
 rename set_output_delay sta_set_output_delay
@@ -306,10 +314,20 @@ dict for {key row} $groups {
 if {!$compared} {
   fail "no port slack compared"
 }
+if {$transition_line ne ""} {
+  puts "  model clock transition: $transition_line"
+}
 foreach fault [lrange $faults 0 19] {
   puts "  fault: $fault"
 }
+set verdict {}
 if {[llength $faults]} {
-  fail "[llength $faults] of $compared port slacks differ from the flat block by more than $tolerance ns or are timed on one side only ([file tail $library])"
+  lappend verdict "[llength $faults] of $compared port slacks differ from the flat block by more than $tolerance ns or are timed on one side only"
+}
+if {$transition_line eq ""} {
+  lappend verdict "the header states no clock transition"
+}
+if {[llength $verdict]} {
+  fail "[join $verdict {, and }] ([file tail $library])"
 }
 puts "PASS abstract $corner: $compared port slacks of [file tail $library] within $tolerance ns of the flat block"

@@ -15,10 +15,13 @@ if {[llength $::env(CORNERS)] != 1} {
 set ::clock_tree_built 1
 load_checkpoint $stage
 
-# Extracted parasitics where the route stage wrote them
-if {[file exists $build/$stage.spef]} {
-  read_spef $build/$stage.spef
-  set parasitics "extracted"
+# A routed stage's extraction with this corner's capacitance, as sign-off
+# reads it
+if {[file exists $build/${stage}_$corner.spef]} {
+  read_spef $build/${stage}_$corner.spef
+  set parasitics "extracted, $corner capacitance"
+} elseif {[file exists $build/$stage.spef]} {
+  error "$stage has a nominal extraction but none for the $corner corner"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -17,6 +17,23 @@ sdc  = ["constraints/hymettus_cbf_func_held.sdc"]
 name = "scan_shift"
 sdc  = ["constraints/hymettus_cbf_scan_shift.sdc"]
 
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/hymettus_cbf_scan_enable.sdc"]
+
+# The scan enable tree is timed at the functional periods and margins
+[[timing.clock]]
+name = "clk"
+modes = ["scan_enable"]
+period_ns = 7.1428
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["scan_enable"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
 # ---------------------------------------------------------------------------
 # Scan, added after synthesis
 # ---------------------------------------------------------------------------
@@ -38,6 +55,12 @@ modes  = ["func"]
 reason = "asynchronous reset pins, released through each domain's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["scan_enable"]
+reason = "test mode takes every flop reset straight from its pin, past the reset synchronizers; the pins keep the one clk period bound of the constraints"
+
+[[crossing]]
 scheme = "static"
 from   = ["test_mode"]
 modes  = ["func"]
@@ -57,36 +80,36 @@ reason = "held access words, still while the request or acknowledge level that q
 # Port budgets of the project's own
 # ---------------------------------------------------------------------------
 
-# The tester shifts both domains at 40 ns and keeps the functional budgets,
-# so that no port is left unconstrained in scan_shift
+# Both test modes keep the functional budgets, so that no port is left
+# unconstrained in scan_shift or scan_enable
 [[timing.port]]
 name = "ddc_*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = "out_*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 output_ns = [0.0, 3.6]
 
 [[timing.port]]
 name = "dl_in*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 input_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "dl_out*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 output_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "hop_strobe"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 input_ns = [0.0, 3.9]
 
 [[timing.port]]
 name = "reg_*"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_enable"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
