@@ -17,6 +17,19 @@ Two revisions are delivered:
 
 Both delivered configurations also passed `signoff run --release` on run 13's databases (29 and 30 checks passed). The rounding revision alone is the intermediate step. It passed function, logic and timing (`SIGNOFF PARTIAL`, 19 checks passed, the rest not run by design).
 
+## Release 1.0.1 (not yet built)
+
+Commit `2fef697` holds the changes for release 1.0.1. Its release build, one `make signoff` from an empty folder, has not run, so 1.0.1 is not signed off and is not tagged. The table below keeps run 13's figures. Run 14 (`runs/14_release_fixes.rst`) checked each change on copies of run 13's databases:
+
+- The Liberty models are characterized with the transition that the budgets' `sg13g2_buf_4` gives each input, clocks included, measured on the flat block per corner, and the model header states the clock transitions (`doc/integration.rst`, section 9.2). `make check-abstract` now compares slow, typical and fast, and passed on both revisions of run 13 within 17 ps (run 13's models: 67 ps at slow, 81 and 95 ports over 20 ps).
+- The routed stages read the extraction before the SDC, since the budgets' reference register is picked when the SDC is read, and the last repair holds to 0.04 ns. On run 13's route database, sign-off's timing group read hold at fast +0.046 ns (was +0.012) and setup +0.175 ns. The finish stage's report now reads +0.157 ns where a fresh session reads +0.164 (was -0.083 against +0.174).
+- The hop-guard ECO takes a new flop's scan enable from a leaf of the tree and holds every tree cell through its repairs. On run 13's rounding database the flow's functional report, with `scan_en` free, read +0.155 ns (was -1.798) and the tree's worst slew 1.084 ns, the base's.
+- A third sign-off mode, `scan_enable`, times the scan enable tree at the functional periods (specification, section 9.1). It passed on run 13's base and failed on run 13's revision with both ECOs (-1.809 ns).
+- `make check-products` proves the FFT rotators' product registers, which sign-off's `rtl` item leaves to random cycles, against the RTL.
+- `make clocks` reads the extraction per corner. `make signoff` runs the goals on the rounding revision.
+
+The finish stage repeated byte for byte at 7 threads on this host. A rebuild of `0df7d62` on another host moved the figures a little: 45,082 placed cells against 45,064, setup +0.184 ns against +0.174, hold at fast +0.0075 ns against +0.012, and 146 and 36 ECO cells added against 144 and 35.
+
 ## Targets and results
 
 The figures are the sign-off command's, from run 13, unless the row names another source. The lock check does not apply in a clone outside the project's folder, so it ran on its own in the project's folder and passed.
@@ -39,14 +52,14 @@ The figures are the sign-off command's, from run 13, unless the row names anothe
 | Static IR drop | 3% per rail | 0.281% VDD, 0.250% VSS | 0.282% VDD, 0.251% VSS | met |
 | DRC, LVS | no marker, match | 0 DRC markers; LVS match, 168,651 instances | 0 DRC markers; LVS match, 168,726 instances | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 pins over | 0 pins over | met |
-| Clock skew of `clk`, slow | aim 0.35 ns | 0.526 ns (sign-off), 0.506 ns (own table) | tree frozen | open (aim) |
+| Clock skew of `clk`, slow | aim 0.35 ns | 0.526 ns (sign-off and own table per corner) | tree frozen | open (aim) |
 | Port register clock skew | 300 ps, 500 ps with macros | 0.227 ns at slow | 0.226 ns at slow | met |
 | Clock-pin slew, typical | 150 ps | 127 ps | 127 ps | met |
 | SRAM clock lead | 0.5 to 1.0 ns early | 0.628 to 0.878 ns early at slow, 0.233 to 0.373 ns at fast (`make check-targets`) | tree frozen | met |
 | Format stage setup slack (base) | at least 2.5 ns | +4.950 ns (`make check-format`) | -- | met |
-| Equivalence with its RTL | proved | equiv and rtl pass | equiv and rtl pass against the patched RTL; rounding revision likewise | met |
+| Equivalence with its RTL | proved | equiv proved; rtl passes with 119 of 35,801 points (FFT rotator products) on random cycles, which `make check-products` proves on run 13's netlist | equiv proved; rtl passes with 122 of 35,822 points on random cycles, proved by `make check-products`; rounding revision likewise | met, with the own proof (`signoff/pending`) |
 | Power (workload, typical) | -- | 144.3 mW, clock 51.9 mW | 144.5 mW, clock 51.9 mW | recorded |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written; Liberty model port slacks within 20 ps of the flat block at fast, not at slow (81 ports over, worst 67 ps) | all written; fast within 20 ps, slow 95 ports over, worst 67 ps | open at slow |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written; run 13's models within 20 ps of the flat block at fast, not at slow (81 ports over, worst 67 ps); 1.0.1's models within 17 ps at all three corners on run 13's database (run 14) | all written; run 13: slow 95 ports over; 1.0.1's models within 17 ps (run 14) | met in run 14, release build open |
 | Flow's final slack against sign-off | within about 30 ps | setup +0.174 against +0.174, hold fast +0.002 against +0.012 | hold fast +0.002 against +0.011; setup read -1.798 ns by the flow on `scan_en` paths that sign-off does not time (see Open) | met on clock-to-clock paths |
 
 ## Status
@@ -54,14 +67,15 @@ The figures are the sign-off command's, from run 13, unless the row names anothe
 Closed in run 13: the base revision is signed off (`SIGNOFF PASS`) in both modes, every group, from one clean build. Design review finding 15 (register port at intermediate clock ratios) is closed by the engaged level of `4b66084` and its bench run `test=reg_ratios` at 60, 97, 250 and 400 ns and a period drawn per seed. The flow now extracts per corner as sign-off does, and its final slacks fall within 10 ps of sign-off's. A last repair stage on the final extraction cleared the slew and capacitance misses of runs 06, 07 and 09.
 
 Open:
-- `check-abstract`: the slow Liberty models miss the 20 ps match with the flat block on 81 ports of the base and 95 of the revision with both ECOs, worst `hop_strobe` setup 67 ps (model optimistic) and hold 36 ps. The models are characterized with an ideal clock edge, while the port budgets drive `clk` from a `buf_4` into about 186 fF (0.31 ns of slew). The fast models pass. A chip-level slow-corner input setup slack under 70 ps must be confirmed on the netlist and SPEF (`doc/integration.rst`). Row in `signoff/pending`.
+- Release 1.0.1: the release build of `2fef697` has not run. Its changes were each checked on run 13's databases (run 14), and the hop-guard revision built with the new scan enable search passed sign-off's placement, frozen, bench, timing and goals groups there, but not yet equivalence, the scan flush or the frozen grid check. Row `release-1.0.1` in `signoff/pending`.
+- Sign-off's `rtl` equivalence leaves the FFT rotators' product registers to 64 random runs of 20,000 cycles. `make check-products` stands in and proves them (row `rtl-products`, reason starting `tool:`).
+- The dl_in setup slack fell from +2.54 to +2.29 ns with the added hold buffers in run 14. The ECO finish stage still reads the SDC before the extraction, and the finish stage's report reads setup 7 ps from a fresh session.
 - Clock skew of `clk` is 0.526 ns at slow, against an aim of 0.35 ns. A balancing of the tree's branches reached 0.273 ns at the tree stage but cost 0.21 ns of setup at the route stage, and was not adopted (`runs/11_clock_tree_trial.rst`). The tree is now frozen for the ECO revisions.
-- In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, where the search for a net with fewer than eight loads, which starts at the enable nets of the flop's chain and climbs a level at a time, ended, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. The ECO stage should hang a new flop's scan enable on a leaf of the tree through a buffer of its own.
-- Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs), met but thin.
-- The rounding revision was signed off for function, logic and timing only, as planned; its cell goals were counted by its `frozen` check (144 added, 0 moved) but the goals group did not run.
+- In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, where the search for a net with fewer than eight loads, which starts at the enable nets of the flop's chain and climbs a level at a time, ended, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. This holds for run 13's databases. The ECO stage now takes a leaf of the tree, and the `scan_enable` mode of sign-off times the tree (run 14), but no release build has used them yet.
+- Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs) in run 13, met but thin; run 14 reached +0.046 ns on the base's final stages.
+- The rounding revision was signed off for function, logic and timing only, as planned; its cell goals were counted by its `frozen` check (144 added, 0 moved) but the goals group did not run. `make signoff` now runs placement and the goals on it too, from 1.0.1 on.
 - The patched bench cannot reach exactly full-scale samples at the gain stage, so unity and maximum gain are tested on samples of magnitude 16,384 or more, and the model's own test covers 32,767 and -32,768. A write of `HOP_GUARD` exactly at the deciding cycle is not among the directed cases (`doc/design_review.rst`, finding 24).
 - The edge-row floorplan, better under reduced routing capacity, is not adopted (`runs/floorplan_comparison.rst`).
-- The project's clock tables (`make clocks`) read the nominal extraction at both corners, while sign-off and the flow's reports read the capacitance per corner.
 
 ## Using the repository
 
@@ -77,6 +91,7 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 | `make handoff` | GDS, LEF abstract, Liberty models at slow, typical and fast, netlist, SPEF per corner and SDC per mode of the build folder, in `BUILD_DIR/handoff/` |
 | `make clocks CLOCK_STAGE=6_final` | insertion delay, skew, port registers and SRAM clock lead per corner (`scripts/report_clocks.tcl`) |
 | `make checks` | the project's own checks: kept guard bits, four-state reset check, scan flush of the final netlist, requirement targets, format stage slack, and a self-test that puts one fault into a copy of each check's input |
+| `make check-products` | proof of the FFT rotators' product registers in the synthesized netlist against the RTL, with a self-test (`make check-products-selftest`) |
 | `make check-abstract`, `make check-frozen-grid` | the Liberty model's port slacks against the flat block's, and the ECO revisions' macros and power grid against their start's |
 
 `make ci` is the test command. Every stage writes a checkpoint under `build/hymettus_cbf/` and is redone only when the content of its inputs changes. `signoff run signoff/hymettus_cbf.toml -D layout=build/NAME` reads another build folder.
@@ -89,7 +104,7 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 | `tb/`, `tests/` | top-level testbench, generated test inputs (`tests/cases/`), unit benches, scan and reset check benches |
 | `eco/` | the RTL and bench patch of each ECO revision |
 | `model/` | bit-exact reference model with the rounding option, coefficient generator and its self-test |
-| `constraints/` | SDC by mode: `func` for the flow, `func_held` for sign-off's functional mode, `scan_shift` |
+| `constraints/` | SDC by mode: `func` for the flow, `func_held` for sign-off's functional mode, `scan_shift`, `scan_enable` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and hand-off stages, and the make settings |
 | `scripts/` | own checks, clock tables, the self-test and the landing check driver |
 | `signoff/` | sign-off configuration of each revision, the common part, locked limits and the pending list |
