@@ -5,7 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
-load_checkpoint 6_1_eco
+# The edit stage's extraction is read before the SDC, as in finish.tcl, so
+# that the port budgets' reference register is picked on it.
+load_extracted 6_1_eco
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

@@ -69,7 +69,7 @@ Closed in run 13: the base revision is signed off (`SIGNOFF PASS`) in both modes
 Open:
 - Release 1.0.1: the release build of `2fef697` has not run. Its changes were each checked on run 13's databases (run 14), and the hop-guard revision built with the new scan enable search passed sign-off's placement, frozen, bench, timing and goals groups there, but not yet equivalence, the scan flush or the frozen grid check. Row `release-1.0.1` in `signoff/pending`.
 - Sign-off's `rtl` equivalence leaves the FFT rotators' product registers to 64 random runs of 20,000 cycles. `make check-products` stands in and proves them (row `rtl-products`, reason starting `tool:`).
-- The dl_in setup slack fell from +2.54 to +2.29 ns with the added hold buffers in run 14. The ECO finish stage still reads the SDC before the extraction, and the finish stage's report reads setup 7 ps from a fresh session.
+- The dl_in setup slack fell from +2.54 to +2.29 ns with the added hold buffers in run 14. The ECO finish stage reads the extraction before the SDC from 1.0.1 on, as the finish stage does; that change has run only in the release build. The finish stage's report reads setup 7 ps from a fresh session.
 - Clock skew of `clk` is 0.526 ns at slow, against an aim of 0.35 ns. A balancing of the tree's branches reached 0.273 ns at the tree stage but cost 0.21 ns of setup at the route stage, and was not adopted (`runs/11_clock_tree_trial.rst`). The tree is now frozen for the ECO revisions.
 - In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, where the search for a net with fewer than eight loads, which starts at the enable nets of the flop's chain and climbs a level at a time, ended, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. This holds for run 13's databases. The ECO stage now takes a leaf of the tree, and the `scan_enable` mode of sign-off times the tree (run 14), but no release build has used them yet.
 - Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs) in run 13, met but thin; run 14 reached +0.046 ns on the base's final stages.
