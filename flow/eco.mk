@@ -63,8 +63,8 @@ $(2)/6_1_eco.odb: $(2)/stamps/eco.sha
 	  $(CORNERED) flow/eco.tcl)
 
 # Repair, fill and final views
-$(2)/stamps/final.sha: flow/eco_finish.tcl flow/routed.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(2)/6_1_eco.odb FORCE
-	$$(call stamp,flow/eco_finish.tcl flow/routed.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(2)/6_1_eco.odb,$(FINAL_VALUES) $(FINAL_SETUP_MARGIN))
+$(2)/stamps/final.sha: flow/eco_finish.tcl flow/routed.tcl flow/report_timing.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(2)/6_1_eco.odb FORCE
+	$$(call stamp,flow/eco_finish.tcl flow/routed.tcl flow/report_timing.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(2)/6_1_eco.odb,$(FINAL_VALUES) $(FINAL_SETUP_MARGIN))
 
 $(2)/6_final.gds: $(2)/stamps/final.sha
 	$$(call run,6_final,env BUILD_DIR=$(2) ECO_REVISION=$(1) $(CORNERED) flow/eco_finish.tcl)

@@ -120,7 +120,7 @@ write_views 6_final
 # ---------------------------------------------------------------------------
 
 extract_corners 6_final
-write_report $build/reports/final.txt $violations $antennas
+write_report 6_final $build/reports/final.txt $violations $antennas
 
 # Worst slew of the enable tree at slow, new buffers included
 set scenes [list [sta::find_scene slow]]

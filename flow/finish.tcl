@@ -52,4 +52,4 @@ write_checkpoint 6_1_final
 
 # The repair stage reads this extraction.
 extract_corners 6_1_final
-write_report $build/reports/finish.txt $violations $antennas
+write_report 6_1_final $build/reports/finish.txt $violations $antennas

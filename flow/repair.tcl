@@ -50,4 +50,4 @@ write_views 6_final
 # ---------------------------------------------------------------------------
 
 extract_corners 6_final
-write_report $build/reports/final.txt $violations $antennas
+write_report 6_final $build/reports/final.txt $violations $antennas

@@ -22,7 +22,7 @@ Both delivered configurations also passed `signoff run --release` on run 13's da
 Commit `2fef697` holds the changes for release 1.0.1. Its release build, one `make signoff` from an empty folder, has not run, so 1.0.1 is not signed off and is not tagged. The table below keeps run 13's figures. Run 14 (`runs/14_release_fixes.rst`) checked each change on copies of run 13's databases:
 
 - The Liberty models are characterized with the transition that the budgets' `sg13g2_buf_4` gives each input, clocks included, measured on the flat block per corner, and the model header states the clock transitions (`doc/integration.rst`, section 9.2). `make check-abstract` now compares slow, typical and fast, and passed on both revisions of run 13 within 17 ps (run 13's models: 67 ps at slow, 81 and 95 ports over 20 ps).
-- The routed stages read the extraction before the SDC, since the budgets' reference register is picked when the SDC is read, and the last repair holds to 0.04 ns. On run 13's route database, sign-off's timing group read hold at fast +0.046 ns (was +0.012) and setup +0.175 ns. The finish stage's report now reads +0.157 ns where a fresh session reads +0.164 (was -0.083 against +0.174).
+- The routed stages read the extraction before the SDC, since the budgets' reference register is picked when the SDC is read, and the last repair holds to 0.04 ns. On run 13's route database, sign-off's timing group read hold at fast +0.046 ns (was +0.012) and setup +0.175 ns. In run 14 the finish stage's report read +0.157 ns where a fresh session read +0.164 (was -0.083 against +0.174), since the session keeps the reference register picked on the extraction that it started from. From 1.0.1 on, the closing reports of the finish, repair and ECO finish stages take their timing lines from `flow/report_timing.tcl`, a session of its own on the stage's own extraction (on run 14's final database it read +0.167 ns setup, +0.046 ns hold at fast, in 28 s).
 - The hop-guard ECO takes a new flop's scan enable from a leaf of the tree and holds every tree cell through its repairs. On run 13's rounding database the flow's functional report, with `scan_en` free, read +0.155 ns (was -1.798) and the tree's worst slew 1.084 ns, the base's.
 - A third sign-off mode, `scan_enable`, times the scan enable tree at the functional periods (specification, section 9.1). It passed on run 13's base and failed on run 13's revision with both ECOs (-1.809 ns).
 - `make check-products` proves the FFT rotators' product registers, which sign-off's `rtl` item leaves to random cycles, against the RTL.
@@ -69,7 +69,7 @@ Closed in run 13: the base revision is signed off (`SIGNOFF PASS`) in both modes
 Open:
 - Release 1.0.1: the release build of `2fef697` has not run. Its changes were each checked on run 13's databases (run 14), and the hop-guard revision built with the new scan enable search passed sign-off's placement, frozen, bench, timing and goals groups there, but not yet equivalence, the scan flush or the frozen grid check. Row `release-1.0.1` in `signoff/pending`.
 - Sign-off's `rtl` equivalence leaves the FFT rotators' product registers to 64 random runs of 20,000 cycles. `make check-products` stands in and proves them (row `rtl-products`, reason starting `tool:`).
-- The dl_in setup slack fell from +2.54 to +2.29 ns with the added hold buffers in run 14. The ECO finish stage reads the extraction before the SDC from 1.0.1 on, as the finish stage does; that change has run only in the release build. The finish stage's report reads setup 7 ps from a fresh session.
+- The dl_in setup slack fell from +2.54 to +2.29 ns with the added hold buffers in run 14. The ECO finish stage reads the extraction before the SDC from 1.0.1 on, as the finish stage does; that change has run only in the release build.
 - Clock skew of `clk` is 0.526 ns at slow, against an aim of 0.35 ns. A balancing of the tree's branches reached 0.273 ns at the tree stage but cost 0.21 ns of setup at the route stage, and was not adopted (`runs/11_clock_tree_trial.rst`). The tree is now frozen for the ECO revisions.
 - In the revision with both ECOs, the three hop-guard flops took their scan enable from the trunk net behind the `scan_en` input buffer, where the search for a net with fewer than eight loads, which starts at the enable nets of the flop's chain and climbs a level at a time, ended, and the repair round split that trunk with an `sg13g2_buf_1` (1.78 ns of slew). Sign-off holds `scan_en` in both modes and passes, and scan shift keeps +2.389 ns at 40 ns, but the flow's own report, which times `scan_en` at the functional clock, reads -1.798 ns to the FFT clock gate enables. This holds for run 13's databases. The ECO stage now takes a leaf of the tree, and the `scan_enable` mode of sign-off times the tree (run 14), but no release build has used them yet.
 - Hold at the fast corner is +0.012 ns (base) and +0.011 ns (both ECOs) in run 13, met but thin; run 14 reached +0.046 ns on the base's final stages.
