@@ -76,9 +76,10 @@ state the block's share, and the block's limit is then tightened to that
 share. The chip must hold its own drop to the block's pins within the
 rest of its budget.
 
-Run 13 measured 0.281% on ``VDD`` and 0.250% on ``VSS`` for the base
-revision under the sustained workload, and 0.282% and 0.251% for the
-revision with both ECOs. A share of 0.5% would therefore still be met, which
+Run 15 (release 1.0.1) measured 0.291% on ``VDD`` and 0.273% on ``VSS``
+for the base revision under the sustained workload, and the same for the
+revision with both ECOs (run 13: 0.281% and 0.250%). A share of 0.5% would
+therefore still be met, which
 leaves up to 2.5% of the supply to the chip's own grid.
 
 4 Clocks and port budgets
@@ -117,14 +118,14 @@ The arrivals are measured from the block's clock pin with the clock
 transition that the timing model assumes (section 9.2), so the chip adds
 its own arrival at that pin. Each timing model states them in its header.
 The arrivals in the base revision's models, built from the final database
-of run 13, are listed in the following table.
+of run 15 (release 1.0.1), are listed in the following table.
 
 ==========  ==========================  ==========================
 Corner      ``clk``, early and late     ``reg_clk``, early and late
 ==========  ==========================  ==========================
-slow        1.929 ns, 2.132 ns          0.487 ns, 0.538 ns
-typical     1.241 ns, 1.371 ns          0.310 ns, 0.343 ns
-fast        0.855 ns, 0.945 ns          0.212 ns, 0.235 ns
+slow        1.916 ns, 2.117 ns          0.487 ns, 0.538 ns
+typical     1.231 ns, 1.360 ns          0.309 ns, 0.342 ns
+fast        0.847 ns, 0.937 ns          0.212 ns, 0.234 ns
 ==========  ==========================  ==========================
 
 ``rst_n``, ``reg_rst_n`` and ``test_mode`` have no budget. They are bounded
@@ -250,12 +251,12 @@ to them.
 
 The clock transitions that the models assume are listed in the following
 table. Each model states them in its header, together with the way they
-were obtained. They are the same for both revisions.
+were obtained. They are the same for both revisions (run 15, release 1.0.1).
 
 ==========  ============================  ============================
 Corner      ``clk``, rise and fall        ``reg_clk``, rise and fall
 ==========  ============================  ============================
-slow        0.263 ns, 0.217 ns            0.084 ns, 0.070 ns
+slow        0.264 ns, 0.217 ns            0.084 ns, 0.070 ns
 typical     0.158 ns, 0.122 ns            0.053 ns, 0.042 ns
 fast        0.092 ns, 0.075 ns            0.034 ns, 0.028 ns
 ==========  ============================  ============================
@@ -331,6 +332,12 @@ both ECOs   slow      +67 ps (``hop_strobe``), 95     -17 ps (``scan_out[5]``), 
 both ECOs   typical   +32 ps (``hop_strobe``), 1      -11 ps (``scan_out[14]``), 0
 both ECOs   fast      +13 ps (``hop_strobe``), 0      -8 ps (``scan_out[14]``), 0
 ==========  ========  ==============================  ==============================
+
+In the release build of 1.0.1 (run 15), ``make check-abstract`` passed at
+the slow, typical and fast corner on both revisions: all 1,506 port slacks
+of each model lay within 20 ps of the flat block. The worst ports of each
+port group, as the check lists them, differed by -16 to +12 ps at slow,
+-11 to +9 ps at typical and -8 to +6 ps at fast.
 
 10 Revisions
 ============

@@ -511,6 +511,13 @@ flushes a pattern through every chain and compares it at ``scan_out``.
 Every path is closed at the corners listed in the following table, with
 5% OCV on cells and nets, early and late. The setup uncertainty is 0.21 ns
 and the hold uncertainty 0.05 ns at both corners.
+Beyond that uncertainty, hold is closed with a margin of at least 20 ps at
+sign-off at every corner, so that the spread between two builds (about
+5 ps) cannot take a path below zero. The base's last repair holds to
+0.04 ns on its own extraction for that reason. The ECO finish stage
+repairs hold only where it fails, so that it adds no cells away from the
+change; its new paths must meet the same 20 ps at sign-off (run 15:
++0.057 ns at fast on the base, +0.025 ns with both ECOs).
 
 ==========================  ============  =================================
 Corner                      Checks        Libraries

@@ -29,7 +29,9 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 12   112c468  ECO trials on run 07   0.247     0         0.023    --        0    3.39 die   12_eco_trial.rst
 13   4b66084  GDS, release, base     0.174     0         0.012    0         0    3.39 die   13_release.rst
 13e  ECO      GDS, both ECOs         0.170     0         0.011    0         0    3.39 die   13_release.rst
-14   4b66084  finish, repair stages  0.175      0         0.046    --        --   3.39 die   14_release_fixes.rst
+14   4b66084  finish, repair stages  0.175     0         0.046    --        --   3.39 die   14_release_fixes.rst
+15   4b66084  GDS, release, base     0.208     0         0.057    0         0    3.39 die   15_release_1_0_1.rst
+15e  ECO      GDS, both ECOs         0.188     0         0.025    0         0    3.39 die   15_release_1_0_1.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -41,9 +43,11 @@ synthesized cell and macro area.
 
 Run 09 built commit ``4b66084`` and was read by the whole sign-off. Run
 13 built commit ``e186101`` (RTL of ``4b66084``, and the ECO revisions'
-patched RTL in row 13e) and is the release run. Run 14 reran the finish
+patched RTL in row 13e) and is the release run of 1.0. Run 14 reran the finish
 and repair stages on run 13's route database and read them with
-sign-off's timing group. The
+sign-off's timing group. Run 15 built commit ``999256d`` (the same RTL,
+the ECO revisions' patched RTL in row 15e) and is the release run of
+1.0.1. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's
