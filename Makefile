@@ -2,12 +2,20 @@
 # Makefile : Hymettus-CBF implementation flow
 # ===========================================================================
 
-DESIGN      := hymettus_cbf
+LEVEL       ?= hymettus_cbf
+DESIGN      := $(LEVEL)
 NUM_THREADS ?= 8
-TAPS        ?= $(shell sed -n 's/.*parameter[^=]*\<TAPS *= *\([0-9][0-9]*\).*/\1/p' rtl/$(DESIGN).sv | head -n 1)
 BUILD_DIR   ?= build/$(DESIGN)
 
 include flow/settings.mk
+
+# A derivative level overrides the base's settings with its own
+ifneq ($(LEVEL),hymettus_cbf)
+include derivative/$(LEVEL)/settings.mk
+endif
+
+# TAPS as the level's top sets it, never as a calling make exported it
+TAPS := $(shell sed -n 's/.*parameter[^=]*\<TAPS *= *\([0-9][0-9]*\).*/\1/p' $(RTL_TOP) | head -n 1)
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -17,7 +25,7 @@ STAMPS   := $(BUILD_DIR)/stamps
 LOGS     := $(BUILD_DIR)/logs
 OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-.PHONY: help synth units floorplan scan pdn place stitch cts clocks route final picture signoff ci-flow check-floorplan clean-flow FORCE
+.PHONY: help synth units floorplan scan pdn place stitch cts clocks route final picture signoff base-signoff level-signoff ci-flow check-floorplan judge-floorplan clean-flow FORCE
 
 help:
 	@echo "make synth | units | floorplan | scan | pdn | place | stitch | cts | clocks | route | final"
@@ -56,7 +64,7 @@ SYNTH_VALUES := $(TAPS) $(DONT_USE_CELLS) $(CLK_PERIOD) $(SLOW_LIB) $(SRAM_SLOW_
 synth: $(BUILD_DIR)/1_synth.v
 
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
-	@test -n "$(TAPS)" || { echo "TAPS not found in rtl/$(DESIGN).sv"; exit 1; }
+	@test -n "$(TAPS)" || { echo "TAPS not found in $(RTL_TOP)"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_VALUES))
 
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.sha
@@ -73,7 +81,7 @@ $(BUILD_DIR)/reports/synth_units.txt: $(STAMPS)/synth.sha
 # ---------------------------------------------------------------------------
 
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/1_synth.v
-FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(MACRO_CHANNEL) \
+FLOORPLAN_VALUES := $(SDC_FILE) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(MACRO_CHANNEL) $(BANK_GAP) \
   $(CAPTURE_ROWS) $(SWITCH_STRIP) $(CROSSING_WIDTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(TAPS) $(DONT_USE_CELLS) $(FLOORPLAN_VARIANT)
 
@@ -219,6 +227,23 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 	$(call run,picture,klayout -zz -r scripts/layout_picture.py -rd gds=$(BUILD_DIR)/6_final.gds \
 	  -rd png=$@ -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp)
 
+# The release build: the base and both ECO revisions (base-signoff), and
+# beside them the derivative at 8 taps (level-signoff of its level), each
+# with NUM_THREADS threads. SIGNOFF_ARGS reach the base and its revisions,
+# T8_SIGNOFF_ARGS the derivative, so that --record can renew one level's
+# rows alone. The target fails if any part does.
+T8_SIGNOFF_ARGS ?=
+
+signoff:
+	@mkdir -p $(T8_DIR)
+	status=0; \
+	{ $(MAKE) t8-level-signoff SIGNOFF_ARGS="$(T8_SIGNOFF_ARGS)" > $(T8_DIR)/release.log 2>&1; \
+	  echo $$? > $(T8_DIR)/release.status; } & \
+	$(MAKE) base-signoff || status=1; \
+	wait; tail -n 40 $(T8_DIR)/release.log; \
+	[ "$$(cat $(T8_DIR)/release.status)" = 0 ] || { echo "derivative failed, see $(T8_DIR)/release.log"; status=1; }; \
+	exit $$status
+
 # Every stage to GDS and the clock tables of the base, then the base's
 # whole sign-off run beside both ECO revisions and their sign-off, the
 # hand-off views of the base and of the revision with both ECOs, and the
@@ -227,7 +252,7 @@ $(BUILD_DIR)/reports/layout.png: $(BUILD_DIR)/6_final.gds scripts/layout_picture
 # if any part does. SIGNOFF_ARGS=--record writes the figures of every
 # configuration to runs/signoff.csv.
 # HANDOFF_DIR is exported, so each revision names its own.
-signoff: final picture
+base-signoff: final picture
 	$(MAKE) clocks CLOCK_STAGE=6_final
 	status=0; \
 	{ signoff run signoff/$(DESIGN).toml -D layout=$(BUILD_DIR) -j $(NUM_THREADS) $(SIGNOFF_ARGS) \
@@ -243,6 +268,20 @@ signoff: final picture
 	$(MAKE) check-products BUILD_DIR=$(ECO_HOP_GUARD_DIR) || status=1; \
 	exit $$status
 
+# One level without ECOs, as the derivative's: every stage to GDS, its
+# clock tables, its sign-off run beside its hand-off views, then its own
+# checks, the abstract against the flat block and the rotator products.
+level-signoff: final picture
+	$(MAKE) clocks CLOCK_STAGE=6_final
+	status=0; \
+	{ signoff run signoff/$(DESIGN).toml -D layout=$(BUILD_DIR) -j $(NUM_THREADS) $(SIGNOFF_ARGS) \
+	    > $(LOGS)/signoff.log 2>&1; echo $$? > $(LOGS)/signoff.status; } & \
+	$(MAKE) handoff || status=1; \
+	wait; cat $(LOGS)/signoff.log; \
+	[ "$$(cat $(LOGS)/signoff.status)" = 0 ] || status=1; \
+	$(MAKE) -k check-keep xcheck scan-shift check-targets check-format check-abstract check-products || status=1; \
+	exit $$status
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
@@ -255,6 +294,15 @@ ci-flow: place check-floorplan
 check-floorplan: $(BUILD_DIR)/5_place.odb
 	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 	@grep -E "^(PASS|FAIL|SKIP) " $(LOGS)/check_floorplan.log
+
+# The placed floorplan at global route: overflow at the flow's settings and
+# at half capacity by region, and the slack from the tap capture registers
+# to the multiplier operands. It reads the placement and builds nothing.
+judge-floorplan:
+	@test -f $(BUILD_DIR)/5_place.odb || { echo "no $(BUILD_DIR)/5_place.odb"; exit 1; }
+	$(call run,judge_flow,env JUDGE_CAPACITY=flow $(OPENROAD) scripts/report_floorplan_route.tcl)
+	$(call run,judge_half,env JUDGE_CAPACITY=half $(OPENROAD) scripts/report_floorplan_route.tcl)
+	@cat $(BUILD_DIR)/reports/judge/judge_flow.txt $(BUILD_DIR)/reports/judge/judge_half.txt
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
@@ -269,3 +317,4 @@ include flow/eco_bench.mk
 include flow/eco.mk
 include flow/equiv.mk
 include flow/handoff.mk
+include flow/derivative.mk

@@ -178,13 +178,15 @@ if {[llength $tap_banks] != $::env(TAPS) || [llength $switch_macros] != 6} {
     expected $::env(TAPS) and 6"
 }
 
+# The planned rows keep a gap between their two bank columns, through which
+# the channels' read data can leave towards the multipliers.
 set placements {}
-proc place_row {row y orientation} {
-  global placements width halo
+proc place_row {row y orientation gap} {
+  global placements width
   set x 0.0
   foreach bank $row {
     lappend placements [list [lindex $bank 1] $x $y $orientation]
-    set x [expr {$x + $width + $halo}]
+    set x [expr {$x + $width + $gap}]
   }
 }
 
@@ -196,6 +198,8 @@ if {$variant ni {planned edge_rows}} {
 }
 
 if {$variant eq "planned"} {
+
+  set column_gap [expr {max($halo, $::env(BANK_GAP))}]
 
   # Bank rows hold two banks side by side. The northern half of the rows
   # stacks down from the north edge and the southern half up from the south
@@ -211,23 +215,23 @@ if {$variant eq "planned"} {
 
   set top $core_height
   for {set index 0} {$index < [llength $north_rows]} {incr index 2} {
-    place_row [lindex $north_rows $index] [expr {$top - $height}] R0
+    place_row [lindex $north_rows $index] [expr {$top - $height}] R0 $column_gap
     set top [expr {$top - $height - $channel}]
     if {$index + 1 < [llength $north_rows]} {
-      place_row [lindex $north_rows [expr {$index + 1}]] [expr {$top - $height}] MX
+      place_row [lindex $north_rows [expr {$index + 1}]] [expr {$top - $height}] MX $column_gap
       set top [expr {$top - $height - $halo}]
     }
   }
   set bottom 0.0
   for {set index 0} {$index < [llength $south_rows]} {incr index 2} {
-    place_row [lindex $south_rows $index] $bottom MX
+    place_row [lindex $south_rows $index] $bottom MX $column_gap
     set bottom [expr {$bottom + $height + $channel}]
     if {$index + 1 < [llength $south_rows]} {
-      place_row [lindex $south_rows [expr {$index + 1}]] $bottom R0
+      place_row [lindex $south_rows [expr {$index + 1}]] $bottom R0 $column_gap
       set bottom [expr {$bottom + $height + $halo}]
     }
   }
-  set tap_east [expr {2 * $width + $halo}]
+  set tap_east [expr {2 * $width + $column_gap}]
 
 } else {
 
@@ -235,8 +239,8 @@ if {$variant eq "planned"} {
   # down) and the rest along the south edge (MX, pins up), from the west
   # edge eastwards, so that every bank faces the core.
   set north_count [expr {([llength $tap_banks] + 1) / 2}]
-  place_row [lrange $tap_banks 0 [expr {$north_count - 1}]] [expr {$core_height - $height}] R0
-  place_row [lrange $tap_banks $north_count end] 0.0 MX
+  place_row [lrange $tap_banks 0 [expr {$north_count - 1}]] [expr {$core_height - $height}] R0 $halo
+  place_row [lrange $tap_banks $north_count end] 0.0 MX $halo
   set tap_east [expr {$north_count * ($width + $halo) - $halo}]
 
 }

@@ -77,7 +77,7 @@ if {$side eq "flat"} {
   read_spef $handoff/${design}_$corner.spef
 
   set ::clock_tree_built 1
-  read_sdc constraints/${design}_func_held.sdc
+  read_sdc [regsub {_func\.sdc$} $::env(SDC_FILE) {}]_func_held.sdc
   set_propagated_clock [all_clocks]
 
   set channel [open $table w]

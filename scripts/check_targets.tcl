@@ -510,8 +510,9 @@ if {[llength $missing]} {
 } else {
   set slow [lmap row $sram_rows {expr {[lindex $row 0] eq "slow" ? [lindex $row 2] : [continue]}}]
   set fast [lmap row $sram_rows {expr {[lindex $row 0] eq "fast" ? [lindex $row 2] : [continue]}}]
-  if {[llength $slow] != 12} {
-    verdict $item $target "[llength $slow] SRAM lines at the slow corner, expected 12" FAIL
+  set sram_count [expr {$::env(TAPS) + 6}]
+  if {[llength $slow] != $sram_count} {
+    verdict $item $target "[llength $slow] SRAM lines at the slow corner, expected $sram_count" FAIL
   } else {
     set outside [lmap row $sram_rows {
       expr {[lindex $row 0] eq "slow" && ([lindex $row 2] < -1.0 || [lindex $row 2] > -0.5) ? [lindex $row 1] : [continue]}

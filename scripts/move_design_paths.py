@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design.json of the patched copy")
 parser.add_argument("folder", help="folder of the patched copy")
 parser.add_argument("output", help="design file to write")
+parser.add_argument("--data", action="store_true", help="the bench's data lies in the copy too")
 arguments = parser.parse_args()
 
 with open(arguments.design) as source:
@@ -27,6 +28,8 @@ for section in (design, bench):
         if key not in section:
             raise SystemExit(f"{arguments.design}: no '{key}' list")
         section[key] = moved(section[key])
+if arguments.data:
+    bench["data"] = moved(bench["data"])
 
 with open(arguments.output, "w") as output:
     json.dump(design, output, indent=2)

@@ -53,6 +53,15 @@ step early signoff run "$config" --early build/hymettus_cbf/placed.odb -j "$thre
 # Floorplan and scan targets
 step floorplan make check-floorplan NUM_THREADS="$threads"
 
+# Derivative at 8 taps: patched sources, function group, flow through
+# placement, constraints and taps, floorplan and scan targets
+t8_config=signoff/hymettus_cbf_t8.toml
+step t8-source make t8-source
+step t8-function signoff run "$t8_config" --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-t8-function
+step t8-flow make t8-ci-flow NUM_THREADS="$threads"
+step t8-early signoff run "$t8_config" --early build/hymettus_cbf_t8/placed.odb -j "$threads" --out build/signoff/ci-t8-early
+step t8-floorplan make t8-check-floorplan NUM_THREADS="$threads"
+
 # Guard and sticky bits kept, and no unknown control output after reset
 step keep make check-keep
 step xcheck make xcheck

@@ -102,7 +102,8 @@ if [ ! -s "$cells" ] || [ "$slow_lib" -nt "$cells" ]; then
   rm -f "$cells.tmp"
 fi
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-sources="tests/scan/scan_shift_tb.sv $netlist $cells tests/scan/sg13g2_slgcp_1.v
+bench=${SCAN_BENCH:-tests/scan/scan_shift_tb.sv}
+sources="$bench $netlist $cells tests/scan/sg13g2_slgcp_1.v
          $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 # ---------------------------------------------------------------------------

@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 
 build=${CHECK_DIR:-build/checks}/xcheck
 rtl=${XCHECK_RTL:-rtl}
+bench=${XCHECK_BENCH:-tests/xcheck/xcheck_tb.sv}
 netlist=${XCHECK_NETLIST:-build/hymettus_cbf/1_synth.v}
 cycles=${XCHECK_CYCLES:-4000}
 mkdir -p "$build"
@@ -24,7 +25,7 @@ run() {
   local name=$1
   shift
   echo "xcheck $name"
-  if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$build/$name.vvp" tests/xcheck/xcheck_tb.sv "$@" \
+  if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$build/$name.vvp" "$bench" "$@" \
        $models > "$build/$name.compile.log" 2>&1; then
     grep -v -e "sorry: ifnone" -e "sorry: constant selects" "$build/$name.compile.log" | tail -n 20
     echo "FAIL xcheck $name: compilation failed"

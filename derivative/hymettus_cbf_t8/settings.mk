@@ -1,0 +1,49 @@
+# ===========================================================================
+# settings.mk : flow settings of the derivative at 8 taps
+# ===========================================================================
+
+# Read after flow/settings.mk. Only what differs from the base is set here.
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+# The patched copy that scripts/derivative_apply.sh writes
+DERIVATIVE_SOURCE := $(BUILD_DIR)/source
+RTL_FILES         := $(sort $(wildcard $(DERIVATIVE_SOURCE)/rtl/*.sv))
+RTL_INCLUDE       := $(DERIVATIVE_SOURCE)/rtl
+RTL_TOP           := $(DERIVATIVE_SOURCE)/rtl/$(DESIGN).sv
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The base's ports, clocks and budgets
+SDC_FILE  := constraints/hymettus_cbf_func.sdc
+SDC_FILES := $(SDC_FILE) constraints/hymettus_cbf_common.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline from the first synthesis at 8 taps: 817,322 um2 of cells, 167,520
+# of scan growth (11,541 flops) and 692,839 of macros, divided by 0.46 on a
+# 1.5:1 core, then rounded to whole sites and rows (46.1% utilization)
+CORE_WIDTH  := 2336.16
+CORE_HEIGHT := 1557.36
+
+# Gap between the two bank columns, so that channels A and B drain straight
+# into the multiplier band
+BANK_GAP    := 120
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The checks' benches of the copy instantiate hymettus_cbf_t8
+CHECK_DIR     := $(BUILD_DIR)/checks
+XCHECK_RTL    := $(DERIVATIVE_SOURCE)/rtl
+XCHECK_BENCH  := $(DERIVATIVE_SOURCE)/tests/xcheck/xcheck_tb.sv
+SCAN_BENCH    := $(DERIVATIVE_SOURCE)/tests/scan/scan_shift_tb.sv
+
+export XCHECK_RTL XCHECK_BENCH SCAN_BENCH
