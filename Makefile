@@ -298,11 +298,13 @@ check-floorplan: $(BUILD_DIR)/5_place.odb
 # The placed floorplan at global route: overflow at the flow's settings and
 # at half capacity by region, and the slack from the tap capture registers
 # to the multiplier operands. It reads the placement and builds nothing.
+JUDGE_STAGE ?= 5_3_cts
+
 judge-floorplan:
-	@test -f $(BUILD_DIR)/5_place.odb || { echo "no $(BUILD_DIR)/5_place.odb"; exit 1; }
-	$(call run,judge_flow,env JUDGE_CAPACITY=flow $(OPENROAD) scripts/report_floorplan_route.tcl)
-	$(call run,judge_half,env JUDGE_CAPACITY=half $(OPENROAD) scripts/report_floorplan_route.tcl)
-	@cat $(BUILD_DIR)/reports/judge/judge_flow.txt $(BUILD_DIR)/reports/judge/judge_half.txt
+	@test -f $(BUILD_DIR)/$(JUDGE_STAGE).odb || { echo "no $(BUILD_DIR)/$(JUDGE_STAGE).odb"; exit 1; }
+	$(call run,judge_$(JUDGE_STAGE)_flow,env JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_CAPACITY=flow $(OPENROAD) scripts/report_floorplan_route.tcl)
+	$(call run,judge_$(JUDGE_STAGE)_half,env JUDGE_STAGE=$(JUDGE_STAGE) JUDGE_CAPACITY=half $(OPENROAD) scripts/report_floorplan_route.tcl)
+	@cat $(BUILD_DIR)/reports/judge/judge_$(JUDGE_STAGE)_flow.txt $(BUILD_DIR)/reports/judge/judge_$(JUDGE_STAGE)_half.txt
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
