@@ -36,6 +36,10 @@ every case, among them every product within +-200,000 and 200,000 random
 that the scripts or the patched RTL already kept but the specification
 did not state, and the table says which.
 
+The plan of the derivative at 8 taps (specification, section 12) was
+reviewed the same way, by readers given the requirements and the plan
+with its derivative section. Findings 33 to 37 came from that review.
+
 2 Findings
 ==========
 
@@ -394,3 +398,61 @@ following table.
      - Stated in section 10.2: unsigned 1.11, unity 0x800, maximum 0xFFF.
      - ``test=saturation`` on the rounding revision, unity and maximum
        gain on samples of magnitude 16,384 or more.
+   * - 33
+     - Tap channels of the derivative. At ``TAPS`` = 8 both bank stacks
+       are face-to-face pairs, each about 318 um tall, so the MAC band
+       shrinks from about 1,000 um to 922 um while the multipliers grow by
+       a third. The base's only tap-block overflow at half capacity lay in
+       channel A, whose read data leaves around the row ends, and its worst
+       routed endpoints were the capture-to-operand paths. The derivative
+       has two such channels, and the edge rows no longer fit.
+     - serious
+     - A 120 um gap between the bank columns drains both channels into
+       the MAC band, and a register stage between capture and operand
+       registers is built in from the start (one cycle of the 143-cycle
+       margin). The floorplan is judged at global route before detailed
+       routing (specification, sections 12.4 and 12.5).
+     - ``make t8-judge-floorplan`` against the base's figures, and the
+       capture-to-operand slack after routing, in the derivative's run
+       record.
+   * - 34
+     - Cell bar of the locked limits. Sign-off's size check allows 1.5
+       times the ``cells`` setting. With ``cells`` at twice the estimate, a
+       netlist of three times the estimate would pass.
+     - moderate
+     - ``cells`` is 50,000 for the derivative and 41,000 for the base, so
+       the bar is about twice each estimate (75,000 and 61,500).
+     - The size item of each level's sign-off.
+   * - 35
+     - One name for two blocks. With the top module kept as
+       ``hymettus_cbf``, a release would hold two GDS structures, LEF
+       macros and Liberty cells of one name with different outlines and
+       pins. A chip library that merges them keeps one without a warning.
+     - serious
+     - The derivative's top module is ``hymettus_cbf_t8``, with the base's
+       ports.
+     - The derivative's hand-off views carry that name, and the
+       integration document lists both blocks.
+   * - 36
+     - Base sources beside the derivative. A top at ``TAPS`` = 8 committed
+       under ``rtl/`` would be read by the base's ``rtl/*.sv`` and give two
+       definitions, and the Makefile, the target checks and the outline
+       settings would still hold one level only.
+     - serious
+     - The derivative is a chain of patches applied to a copy of the
+       base's sources in its own build folder, with its own design file
+       and settings (specification, section 12.1). The base's files keep
+       their content.
+     - The release build of both levels, in which the base and its ECO
+       revisions pass sign-off's record check against release 1.0.1.
+   * - 37
+     - Rounding without approval. A derivative that carried the rounding
+       change would commit a new tape-out to a downlink format that may be
+       refused.
+     - moderate
+     - The derivative keeps truncation and carries only the hop guard,
+       whose control bit is clear after reset. Its format stage keeps the
+       rounding reserve: 2.5 ns of setup slack at slow, spare gates in the
+       switch strip and strip density below 55%.
+     - ``make t8-check-format`` and the spare-gate and strip-density items
+       of ``make t8-check-targets``.

@@ -525,3 +525,29 @@ hops at consecutive boundaries                   each mutes its own frame, so th
 ``reg_rst_n`` alone during a muted frame         the frame stays muted and ``HOP_GUARD`` keeps its value
 both resets during a muted frame                 as ``rst_n`` alone
 ===============================================  ============================================================
+
+12 Derivative at 8 taps
+=======================
+
+The derivative ``hymettus_cbf_t8`` has the ports, clocks, resets and
+register map of the base, with the hop guard of section 11.2 and the base's
+truncated output format of section 4.3. It differs from the base as listed
+in the following table. Every other port, register and rule above holds
+for it.
+
+=========================  ===============================  ==========================================
+Item                       Base                             ``hymettus_cbf_t8``
+=========================  ===============================  ==========================================
+top module                 ``hymettus_cbf``                 ``hymettus_cbf_t8``
+taps per branch            6                                8
+``CONTROL`` bit 1          reserved, reads 0                ``HOP_GUARD``, RW, reset 0 (section 11.2)
+``out_I``, ``out_Q``       truncated, -4,096 to 4,095       truncated, -4,096 to 4,095, zero in a
+                                                            muted frame
+``LATENCY``                1057                             1058
+=========================  ===============================  ==========================================
+
+The filter's impulse response is the prototype at 8 taps, so the output
+samples differ from the base's for the same input. The extra cycle of
+latency is the operand stage between the tap banks and the multipliers.
+With ``HOP_GUARD`` clear, which it is after ``rst_n``, the block behaves as
+the base at 8 taps.

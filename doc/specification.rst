@@ -853,3 +853,156 @@ One such change followed. The register port gained an engaged level from
 review finding 15, ``runs/08_register_port.rst``). The
 two functional changes of section 10 follow as ECOs on the routed
 database, each with its changed RTL.
+
+12 Derivative at 8 taps
+=======================
+
+12.1 Level and sources
+----------------------
+
+The derivative ``hymettus_cbf_t8`` is the block at the planned
+``TAPS`` = 8, with 8 tap banks and 14 macros, and with the hop guard of
+section 10.3 in its RTL. It keeps truncation in the format stage, since
+the rounding change still awaits the operator's approval, and it keeps the
+stage's reserve for it. Its ports, clocks, modes, register map and port
+budgets are those of the base. Only the top module's name differs, so that
+its GDS, LEF and Liberty views never merge with the base's.
+
+Its sources are not kept under ``rtl/``. ``scripts/derivative_apply.sh``
+copies the base's ``rtl/``, ``tb/``, ``model/``, ``tests/`` and
+``design.json`` to ``build/hymettus_cbf_t8/source`` and applies the patches
+of ``derivative/hymettus_cbf_t8/`` in name order, refusing any that needs
+fuzz or an offset. It then writes the bench's cases at 8 taps with the
+copy's ``tests/make_cases.py``. The patches are listed in the following
+table.
+
+==============================  ==============================================================
+Patch                           Change
+==============================  ==============================================================
+``01_hop_guard.patch``          hop guard on ``CONTROL`` bit 1 as in section 10.3, with its
+                                bench cases, written against the base without the rounding
+                                change
+``02_taps_8.patch``             ``TAPS`` = 8, and the bench reads the copy's cases
+``03_top_name.patch``           top module ``hymettus_cbf_t8`` in ``rtl/hymettus_cbf_t8.sv``,
+                                and in the benches of the four-state and scan checks
+``04_operand_stage.patch``      register stage between the tap capture registers and the
+                                multiplier operands (12.5)
+==============================  ==============================================================
+
+``make t8-TARGET`` runs any target of the flow at this level, in
+``build/hymettus_cbf_t8``, with the settings of
+``derivative/hymettus_cbf_t8/settings.mk`` read after the base's. The
+base's files keep their content, and ``make`` builds the base as before.
+
+12.2 Planned size
+-----------------
+
+The count per unit in the following table comes from the hierarchical
+synthesis of the patched copy (``make t8-units``). The first flat
+synthesis gives 37,781 cells and 14 macros, of which 296 are buffers that
+the floorplan stage removes, so 37,485 cells enter placement with 11,541
+flops. The plan's estimate was about 37,500. Against the base (section
+5.2), the MAC grows by 3,001 cells and the tap delay line by 418, mostly
+the 192 flops of the operand stage, and the coefficient ROM by 700.
+
+=========================  =======  ======  ======  =============
+Unit                       Cells    Flops   Macros  Area um2
+=========================  =======  ======  ======  =============
+``u_fft32_sdf``            22,417   8,882   0       557,531
+``u_polyphase_mac``        11,146   352     0       116,743
+``u_slot_switch``          4,358    360     2       51,416
+``u_coefficient_rom``      1,884    128     0       20,182
+``u_input_sequencer``      1,635    669     0       42,763
+``u_tap_delay_line``       1,139    450     8       27,236
+``u_register_port``        707      226     0       14,726
+``u_map_store``            449      99      4       7,709
+``u_downlink_pipe``        421      420     0       20,583
+``u_control_registers``    257      45      0       3,954
+other                      58       8       0       675
+total, hierarchical        44,471   11,639  14      863,517
+total, flat                37,781   11,541  14      --
+=========================  =======  ======  ======  =============
+
+Sign-off's size bar for this level is 75,000 cells.
+
+12.3 Outline
+------------
+
+The outline is computed once, by the rule of section 5.1, from the netlist
+that enters placement. The figures are those of the floorplan stage's
+report in the following table.
+
+=============================================  ===================
+Item                                           Value
+=============================================  ===================
+standard cells                                 817,322 um2
+scan growth, 11,541 flops                      167,520 um2
+macros, 14                                     692,839 um2
+sum                                            1,677,681 um2
+core area at 46%                               3,647,133 um2
+core, rounded to 4,867 sites and 412 rows      2,336.16 um by 1,557.36 um
+starting utilization                           46.11%
+die, with the base's pin margins               2,356.32 um by 1,580.04 um
+die area                                       3,723,080 um2
+=============================================  ===================
+
+The die stays below the specification's 3,770,000 um2. The outline is
+kept as the fixed settings ``CORE_WIDTH`` and ``CORE_HEIGHT``.
+
+12.4 Floorplan
+--------------
+
+The tap block fills all four bank rows. Banks 0 and 1 (R0) sit over banks
+2 and 3 (MX) around channel A at the north edge, and banks 4 and 5 (R0)
+over banks 6 and 7 (MX) around channel B at the south edge. Each stack is
+317.6 um tall, so the band between them, where the MAC and the input band
+are placed, is 922 um high.
+
+In the base, channel A held all of the tap block's overflow at reduced
+routing capacity, because its read data can leave only around the ends of
+the bank row. The derivative has two such channels, so its two bank
+columns stand 120 um apart (``BANK_GAP``) and both channels drain through
+the gap straight into the MAC band. Two macro widths and the gap give a
+tap block of 953.3 um. The rest of the extra width goes to the FFT region,
+and the switch column, switch strip and crossing channel keep the base's
+rules. The edge-row alternative does not fit at 8 banks, since four banks
+on each edge would leave about 150 um for the 220 um crossing channel.
+
+The floorplan is judged at global route, before any detailed routing, by
+``make t8-judge-floorplan`` on the clock tree's stage: overflow at the
+flow's settings, the tap block's overflow at half the routing capacity
+that the flow leaves, and the slack of the capture-to-operand paths on the
+global routes, each against the base's figure.
+
+12.5 Timing and latency
+-----------------------
+
+The tap banks' read data takes a cycle of its own from the capture
+registers in the channels to the MAC. The operand stage registers the
+selected tap data (the capture register, the new sample for the written
+bank, or zero before a bank is written) on the cycle after each access,
+with its own clock gate enabled by the capture cycle. ``tap_valid`` and
+``tap_first`` are delayed by one cycle with it. The coefficient ROM loads
+on the delayed ``tap_valid``, still from the branch and write-bank
+registers of the same access, which change only at the next access two
+cycles later. The stage adds one cycle to the budget of section 4.6, so
+the latency is 1,058 cycles (``FIGURE latency_cycles 1058`` in every run
+of the bench at this level), 142 below the limit. Throughput stays at one
+output every two cycles.
+
+The adder tree sums eight products. It gets a pipeline stage of its own
+only if its placed slack falls below 5% of the period (0.357 ns). The
+MAC's worst placed slack at the clock tree's stage is 0.863 ns, so no
+stage is added.
+
+12.6 Test, power and hand-off
+-----------------------------
+
+The derivative has the base's sixteen scan chains, balanced again by the
+stitch stage for its flop count, its clock gating, and its power grid. The
+SRAM grid is defined on every macro of the SRAM's master, so its Metal5
+straps cover banks 6 and 7 as well. The static drop limit stays at 3% per
+rail. Its hand-off views (GDS, LEF, Liberty at slow, typical and fast,
+netlist, SPEF per corner and SDC per mode) carry the name
+``hymettus_cbf_t8`` and are built by ``make t8-handoff``. The integration
+document lists both blocks.

@@ -177,3 +177,17 @@ both resets in a muted frame                            reset state; with ``HOP_
 
 At least 1,024 of the muted slots checked must hold an enabled entry whose
 unmuted output is not zero, so that a mute that fails shows in the data.
+
+Derivative at 8 taps
+====================
+
+The derivative ``hymettus_cbf_t8`` runs the hop-guard revision's twelve
+runs on its own patched copy (specification, section 12.1), with the cases
+that the copy's ``tests/make_cases.py`` writes at 8 taps: the impulse case
+of 21 frames and the saturation case of 26, against the prototype at 8
+taps. Its bench checks truncation, since the derivative has no rounding,
+and the hop-guard cases of the table above. The latency measured in every
+run is 1,058 cycles. Sign-off's bench, coverage and mutant checks run on
+the copy through ``signoff/hymettus_cbf_t8.toml``, in every landing's
+checks and in the release build. The kept-bit, four-state reset and scan
+flush checks run on the derivative's netlists with the benches of its copy.

@@ -32,6 +32,7 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 14   4b66084  finish, repair stages  0.175     0         0.046    --        --   3.39 die   14_release_fixes.rst
 15   4b66084  GDS, release, base     0.208     0         0.057    0         0    3.39 die   15_release_1_0_1.rst
 15e  ECO      GDS, both ECOs         0.188     0         0.025    0         0    3.39 die   15_release_1_0_1.rst
+16   71df431  detailed route, t8     0.276     0         -0.043   0         0    3.72 die   16_derivative_floorplan.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -47,7 +48,10 @@ patched RTL in row 13e) and is the release run of 1.0. Run 14 reran the finish
 and repair stages on run 13's route database and read them with
 sign-off's timing group. Run 15 built commit ``999256d`` (the same RTL,
 the ECO revisions' patched RTL in row 15e) and is the release run of
-1.0.1. The
+1.0.1. Run 16 built the derivative ``hymettus_cbf_t8`` (its patches at
+commit ``71df431``) to detailed routing and judged its floorplan at global
+route; its figures are the route stage's own on extracted parasitics,
+before the finish stage's repair. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's

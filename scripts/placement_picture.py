@@ -4,6 +4,10 @@
 
 # Run as klayout -zz -r placement_picture.py -rd boxes=.../boxes.txt -rd png=...
 
+import os
+import shutil
+import tempfile
+
 import pya
 
 kinds = {
@@ -30,10 +34,12 @@ with open(boxes) as source:
 if not counts["core"] or not counts["macro"]:
     raise SystemExit(f"{boxes}: no core or no macro")
 
+# The view reads the boxes back from a scratch GDS file
+scratch = tempfile.mkdtemp()
+layout.write(os.path.join(scratch, "placement.gds"))
 view = pya.LayoutView()
-index = view.create_layout(False)
-view.layout(index).assign(layout)
-view.select_cell(view.layout(index).cell("placement").cell_index(), 0)
+view.load_layout(os.path.join(scratch, "placement.gds"), False)
+view.clear_layers()
 for kind, (number, colour, filled) in kinds.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number}/0@1"
@@ -47,4 +53,5 @@ view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 900, 620)
+shutil.rmtree(scratch)
 print(f"wrote {png}: {counts['cell']} cells, {counts['macro']} macros, {counts['overflow']} overflow boxes")
