@@ -375,3 +375,38 @@ The status of sign-off, with every figure that is not met yet, is kept in
 views are built from the best routed database and are marked as such
 there. The figures marked as estimates in these notes are replaced by
 those of the runs that measure them.
+
+12 Derivative at 8 taps
+=======================
+
+The derivative ``hymettus_cbf_t8`` is a second block, built beside the
+base from the same sources at 8 taps (specification, section 12). It has
+the base's ports, pin layers and edges, supply, clocks, resets, scan
+chains and port budgets, so a chip connects it as it connects the base.
+Its views carry its own name, so that a chip library can hold both blocks.
+Its differences from the base are listed in the following table.
+
+=============================  ===================================  ===================================
+Item                           ``hymettus_cbf``                     ``hymettus_cbf_t8``
+=============================  ===================================  ===================================
+die                            2,250.24 um by 1,508.22 um           2,356.32 um by 1,580.04 um
+macros                         12, tap banks 0 to 5                 14, tap banks 0 to 7
+``ddc_*`` pins, west edge      between the two bank groups          between the two bank stacks, y 351
+                                                                    to 1,127 um
+``dl_in``, ``dl_out`` pins     x 1,192 to 1,412 um                  x 1,295 to 1,515 um
+``out_*`` pins, east edge      at the page channel                  at the page channel
+TopMetal1 straps               29 ``VDD``, 30 ``VSS``               31 ``VDD``, 31 ``VSS``, same pitch
+                                                                    and offset
+``CONTROL`` bit 1              reserved, reads 0                    ``HOP_GUARD``, reset 0
+output format                  truncated                            truncated, zero in a muted frame
+``LATENCY``                    1057 cycles                          1058 cycles
+views                          ``hymettus_cbf*``                    ``hymettus_cbf_t8*``
+=============================  ===================================  ===================================
+
+The ``dl_in`` and ``dl_out`` pins stand about 103 um further east than on
+the base, so a column of slices must use one block for all its slices, or
+route the downlink bus between them with a jog. ``make t8-handoff`` writes
+the derivative's views into ``build/hymettus_cbf_t8/handoff/``, named as in
+section 9.1 with ``hymettus_cbf_t8`` in place of ``hymettus_cbf``, and
+``make t8-check-abstract`` compares its models with the flat block at the
+three corners.

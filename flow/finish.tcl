@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] routed.tcl]
 set ::clock_tree_built 1
 load_extracted 6_2_route
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(ROUTED_DONT_USE)]
 
 set block [ord::get_db_block]
 

@@ -110,6 +110,11 @@ FINAL_SETUP_MARGIN   := 0.1
 # limit after repair_design
 DRIVE_BUFFER         := sg13g2_buf_4
 
+# Cells that the repairs on the routed database may not use besides
+# DONT_USE_CELLS. Those repairs time a net that they create without wires
+# (EST-0027), so they take the smallest buffer that meets a limit.
+ROUTED_DONT_USE      :=
+
 # Extracted parasitics read fast-corner hold up to 0.04 ns worse than the
 # global-route estimate that the route stage repairs against.
 HOLD_MARGIN_ROUTE    := 0.1
@@ -149,4 +154,4 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE HOLD_MARGIN_FINAL ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS
 
-export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER
+export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER ROUTED_DONT_USE

@@ -114,8 +114,9 @@ reads setup +0.276 ns at slow and hold -0.043 ns at fast before the finish
 stage's repair, with no router or antenna violation (base, run 15: +0.216
 ns and -0.025 ns).
 
-Not checked
-===========
+Repeat in the release build
+===========================
 
-The derivative's placement used eight threads and the release build uses
-seven, so the release build's placement differs in detail from this one.
+The release build (run 17) placed the derivative at seven threads. Its
+placement and tree stage reports, and its route stage report, are equal
+line for line to those of this run.

@@ -37,6 +37,17 @@ CORE_HEIGHT := 1557.36
 BANK_GAP    := 120
 
 # ---------------------------------------------------------------------------
+# Repair on the routed database
+# ---------------------------------------------------------------------------
+
+# The finish stage's repair put sg13g2_buf_1 fanout buffers on the scan
+# enable tree, each driving eight to twelve clock gate and flop pins over
+# 0.20 to 0.23 pF of routed wire, and the FFT clock gates' scan enable then
+# missed setup by up to 0.553 ns once extracted. The smallest buffer of the
+# routed repairs is therefore sg13g2_buf_2.
+ROUTED_DONT_USE := sg13g2_buf_1
+
+# ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
 

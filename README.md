@@ -82,7 +82,9 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the kept-bit check, the four-state reset check, and the self-test of those two checks |
-| `make signoff` | the base to GDS, its clock tables, its whole sign-off beside both ECO stages and their sign-off, the hand-off views of the base and of the revision with both ECOs, and the project's own checks; fails if any part fails (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | the release build: the base to GDS, its clock tables, its whole sign-off beside both ECO stages and their sign-off, the hand-off views of the base and of the revision with both ECOs, and the project's own checks, and beside all of it the derivative to GDS with its sign-off, views and checks (`make t8-level-signoff`); fails if any part fails (`SIGNOFF_ARGS=--record` writes the base's and the ECO revisions' rows of `runs/signoff.csv`, `T8_SIGNOFF_ARGS=--record` the derivative's) |
+| `make t8-TARGET` | any target at the derivative's level `hymettus_cbf_t8`, in `build/hymettus_cbf_t8/`, on the patched copy of the sources that `make t8-source` writes there (for example `make t8-place`, `make t8-handoff`, `make t8-checks`) |
+| `make judge-floorplan`, `make t8-judge-floorplan` | the floorplan at global route on the tree stage: overflow at the flow's settings and at half capacity by region, the capture-to-operand slack and the MAC's placed slack (`scripts/report_floorplan_route.tcl`) |
 | `make place`, `make route`, `make final` | the base's stages to placement, to detailed routing, and the finish and repair stages to the final views |
 | `make eco-rounding`, `make eco-hop_guard` | the ECO revisions on their start's routed database, in `build/eco_rounding/` and `build/eco_hop_guard/` |
 | `make eco-bench ECO=rounding` | the patched RTL of a revision in a copy, with sign-off's bench and coverage checks on it |
@@ -101,6 +103,7 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 | `rtl/` | SystemVerilog RTL, one module per file, and the generated coefficient and twiddle tables |
 | `tb/`, `tests/` | top-level testbench, generated test inputs (`tests/cases/`), unit benches, scan and reset check benches |
 | `eco/` | the RTL and bench patch of each ECO revision |
+| `derivative/` | the patch chain and flow settings of the derivative `hymettus_cbf_t8` |
 | `model/` | bit-exact reference model with the rounding option, coefficient generator and its self-test |
 | `constraints/` | SDC by mode: `func` for the flow, `func_held` for sign-off's functional mode, `scan_shift`, `scan_enable` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the ECO and hand-off stages, and the make settings |
