@@ -412,9 +412,11 @@ following table.
        registers is built in from the start (one cycle of the 143-cycle
        margin). The floorplan is judged at global route before detailed
        routing (specification, sections 12.4 and 12.5).
-     - ``make t8-judge-floorplan`` against the base's figures, and the
-       capture-to-operand slack after routing, in the derivative's run
-       record.
+     - ``make t8-judge-floorplan`` against the base's figures: tap-block
+       overflow at half capacity 58 against 376, none at the flow's
+       settings, capture-to-operand segments +3.98 and +4.93 ns on global
+       routes (``runs/16_derivative_floorplan.rst``); setup +0.275 ns at
+       sign-off (run 17).
    * - 34
      - Cell bar of the locked limits. Sign-off's size check allows 1.5
        times the ``cells`` setting. With ``cells`` at twice the estimate, a
@@ -422,7 +424,8 @@ following table.
      - moderate
      - ``cells`` is 50,000 for the derivative and 41,000 for the base, so
        the bar is about twice each estimate (75,000 and 61,500).
-     - The size item of each level's sign-off.
+     - The size item of each level's sign-off: 34,366 and 37,469 cells in
+       run 17, both within their bars.
    * - 35
      - One name for two blocks. With the top module kept as
        ``hymettus_cbf``, a release would hold two GDS structures, LEF
@@ -431,8 +434,8 @@ following table.
      - serious
      - The derivative's top module is ``hymettus_cbf_t8``, with the base's
        ports.
-     - The derivative's hand-off views carry that name, and the
-       integration document lists both blocks.
+     - The derivative's hand-off views carry that name (run 17), and the
+       integration document lists both blocks (section 12).
    * - 36
      - Base sources beside the derivative. A top at ``TAPS`` = 8 committed
        under ``rtl/`` would be read by the base's ``rtl/*.sv`` and give two
@@ -444,7 +447,8 @@ following table.
        and settings (specification, section 12.1). The base's files keep
        their content.
      - The release build of both levels, in which the base and its ECO
-       revisions pass sign-off's record check against release 1.0.1.
+       revisions passed sign-off's record check against release 1.0.1
+       (run 17).
    * - 37
      - Rounding without approval. A derivative that carried the rounding
        change would commit a new tape-out to a downlink format that may be
@@ -455,4 +459,5 @@ following table.
        rounding reserve: 2.5 ns of setup slack at slow, spare gates in the
        switch strip and strip density below 55%.
      - ``make t8-check-format`` and the spare-gate and strip-density items
-       of ``make t8-check-targets``.
+       of ``make t8-check-targets``: +5.020 ns, 48 spare gates, 54.4%
+       (run 17).

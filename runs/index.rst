@@ -33,6 +33,9 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 15   4b66084  GDS, release, base     0.208     0         0.057    0         0    3.39 die   15_release_1_0_1.rst
 15e  ECO      GDS, both ECOs         0.188     0         0.025    0         0    3.39 die   15_release_1_0_1.rst
 16   71df431  detailed route, t8     0.276     0         -0.043   0         0    3.72 die   16_derivative_floorplan.rst
+17   4b66084  GDS, release, base     0.167     0         0.046    0         0    3.39 die   17_release_1_1.rst
+17e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   17_release_1_1.rst
+17t  t8       GDS, release, t8       0.275     0         0.031    0         0    3.72 die   17_release_1_1.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -51,7 +54,9 @@ the ECO revisions' patched RTL in row 15e) and is the release run of
 1.0.1. Run 16 built the derivative ``hymettus_cbf_t8`` (its patches at
 commit ``71df431``) to detailed routing and judged its floorplan at global
 route; its figures are the route stage's own on extracted parasitics,
-before the finish stage's repair. The
+before the finish stage's repair. Run 17 built commit ``5fec055``: the base (RTL of
+``4b66084``), the ECO revisions (row 17e) and the derivative (row 17t, its
+patch chain) in one release build. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's

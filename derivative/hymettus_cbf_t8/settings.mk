@@ -51,7 +51,9 @@ ROUTED_DONT_USE := sg13g2_buf_1
 # Own checks
 # ---------------------------------------------------------------------------
 
-# The checks' benches of the copy instantiate hymettus_cbf_t8
+# The calling make exports the base's folders, so this level sets its own.
+# The checks' benches of the copy instantiate hymettus_cbf_t8.
+HANDOFF_DIR   := $(BUILD_DIR)/handoff
 CHECK_DIR     := $(BUILD_DIR)/checks
 XCHECK_RTL    := $(DERIVATIVE_SOURCE)/rtl
 XCHECK_BENCH  := $(DERIVATIVE_SOURCE)/tests/xcheck/xcheck_tb.sv
