@@ -105,6 +105,10 @@ foreach {corner scale} $::env(HANDOFF_RC_SCALES) {
 # built tree. The model's copy of the functional mode drops the driving
 # cells, which write_timing_model would otherwise count into every arc.
 # handoff_timing.tcl gives the inputs the drivers' transitions instead.
+# It drops the output loads too: write_timing_model keeps the load that the
+# session's delays were found with in the base delay of each output arc and
+# then adds the arc's load table on top, so the chip's load counted twice
+# (about 17 ps on the derivative's outputs at slow, 1.1's run 17).
 # The constraint files are named after SDC_FILE, which a derivative level
 # shares with the base
 set constraints [regsub {_func\.sdc$} $::env(SDC_FILE) {}]
@@ -129,4 +133,8 @@ set undriven [regsub -line {^set_driving_cell .*$} $common {}]
 if {$undriven eq $common} {
   error "no set_driving_cell line in ${constraints}_common.sdc"
 }
-mode_sdc func_held $undriven $handoff/work/${design}_func_model.sdc
+set unloaded [regsub -line {^set_load .*$} $undriven {}]
+if {$unloaded eq $undriven} {
+  error "no set_load line in ${constraints}_common.sdc"
+}
+mode_sdc func_held $unloaded $handoff/work/${design}_func_model.sdc
