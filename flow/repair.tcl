@@ -33,10 +33,29 @@ set changed_cells [eco_round 6_1_final {
   list
 }]
 
-# The router runs only when a cell changed.
+# The round's buffers and their nets are timed without wires (EST-0027),
+# so its own setup repair can't see what they cost: on the derivative in
+# 1.1's run 18, a fanout buffer sg13g2_buf_2 that split a scan enable net
+# of nine loads drove 0.24 pF once routed, and the FFT clock gates' SCE read
+# -0.042 ns on the final extraction. When the round changed cells, a second
+# round reads the round's own extraction, repairs setup by sizing and pin
+# swaps only, which add no net, then hold to its margin again, and routes
+# what changed.
 set violations "not run"
 if {$changed_cells} {
   set violations [drt::detailed_route_num_drvs]
+  extract_corners 6_1_repair
+  set resized [eco_round 6_1_repair {
+    repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_FINAL) \
+      -skip_buffer_removal -skip_gate_cloning
+    list
+  }]
+  puts "second repair round on 6_1_repair: $resized cells changed"
+  if {$resized} {
+    set violations [drt::detailed_route_num_drvs]
+  }
 }
 set antennas [check_antennas]
 
