@@ -67,22 +67,6 @@ set changed_cells [eco_round 6_1_eco {
   list
 }]
 
-# The round's buffers are timed without wires, so when it changed cells a
-# second round reads its own extraction and repairs setup by sizing and
-# pin swaps only, then hold, with the tree held again (flow/repair.tcl).
-if {$changed_cells} {
-  extract_corners 6_1_repair
-  set resized [eco_round 6_1_repair {
-    hold_tree 1
-    repair_timing -setup -setup_margin $::env(FINAL_SETUP_MARGIN) -repair_tns 100 \
-      -skip_buffering -skip_buffer_removal -skip_gate_cloning
-    repair_timing -hold -skip_buffer_removal -skip_gate_cloning
-    hold_tree 0
-    list
-  }]
-  puts "$prefix: second repair round on 6_1_repair: $resized cells changed"
-}
-
 # Every cell of the tree keeps its master and place, and every net its
 # loads.
 set faults {}
