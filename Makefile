@@ -205,8 +205,8 @@ $(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
 $(BUILD_DIR)/6_1_final.odb: $(STAMPS)/finish.sha
 	$(call run,6_1_finish,$(CORNERED) flow/finish.tcl)
 
-# The last repair round reads the finish stage's extraction in a session of
-# its own and writes the final views.
+# The last repair rounds read the finish stage's extraction in a session of
+# their own, then the first round's, and write the final views.
 FINAL_INPUTS := flow/repair.tcl flow/routed.tcl flow/report_timing.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_1_final.odb
 FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(ROUTED_DONT_USE) $(TIMING_CORNERS) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(HOLD_MARGIN_FINAL) $(DROUTE_END_ITER) \
   $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(SC_GDS) $(SRAM_GDS)
@@ -217,7 +217,8 @@ $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),$(FINAL_VALUES))
 
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/final.sha
-	$(call run,6_final,$(CORNERED) flow/repair.tcl)
+	$(call run,6_1_repair,env REPAIR_STEP=first $(CORNERED) flow/repair.tcl)
+	$(call run,6_final,env REPAIR_STEP=second $(CORNERED) flow/repair.tcl)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.gds ;
 
