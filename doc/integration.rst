@@ -249,6 +249,15 @@ less the shift of the port's own arrival, which the chip computes itself.
 Clock-to-output arcs need no correction, because the chip's derates apply
 to them.
 
+The output loads of the functional constraints are left out of the
+model's session as well. OpenROAD's ``write_timing_model`` takes the base
+delay of each clock-to-output arc from the session's own timing and adds
+the load table of the port's driver on top, so with the constraints' 10 fF
+in the session the chip's load was counted twice. At the slow corner this
+made the derivative's output arcs of release 1.1's first build (run 17)
+13 to 18 ps slow and those of the base about 10 ps slow. Each output pin's
+capacitance in the model is the block's own wire on that pin.
+
 The clock transitions that the models assume are listed in the following
 table. Each model states them in its header, together with the way they
 were obtained. They are the same for both revisions (run 15, release 1.0.1).
@@ -338,6 +347,19 @@ the slow, typical and fast corner on both revisions: all 1,506 port slacks
 of each model lay within 20 ps of the flat block. The worst ports of each
 port group, as the check lists them, differed by -16 to +12 ps at slow,
 -11 to +9 ps at typical and -8 to +6 ps at fast.
+
+In release 1.1's first build (run 17) the derivative's slow model failed
+by 1 ps on three ports, ``scan_out[7]`` to ``[9]``, from the output load
+that section 9.2 leaves out. With the load left out, models rebuilt from
+run 17's databases passed at every corner on the base, the revision with
+both ECOs and the derivative, worst 15, 16 and 8 ps at slow, all at
+``hop_strobe`` setup, and every output group within 3 ps (run 18).
+RUN19_ABSTRACT
+The largest remaining differences are at inputs. The block's ``clk``
+net reaches its tree roots over wires of different lengths: in the flat
+block at slow its driver and wire reach one root 0.06 ns after another.
+The model has one clock pin with one arrival, so that spread is not the
+flat block's.
 
 10 Revisions
 ============
