@@ -354,7 +354,10 @@ that section 9.2 leaves out. With the load left out, models rebuilt from
 run 17's databases passed at every corner on the base, the revision with
 both ECOs and the derivative, worst 15, 16 and 8 ps at slow, all at
 ``hop_strobe`` setup, and every output group within 3 ps (run 18).
-RUN19_ABSTRACT
+In the release build of 1.1 (run 19) the check passed at every corner on
+all three blocks. The worst ports differed by -15, -16 and -8 ps at slow
+(base, both ECOs, derivative), -9, -9 and -7 ps at typical and -7, -7 and
+-10 ps at fast.
 The largest remaining differences are at inputs. The block's ``clk``
 net reaches its tree roots over wires of different lengths: in the flat
 block at slow its driver and wire reach one root 0.06 ns after another.

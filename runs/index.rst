@@ -37,6 +37,9 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 17e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   17_release_1_1.rst
 17t  t8       GDS, release, t8       0.275     0         0.031    0         0    3.72 die   17_release_1_1.rst
 18   t8       repair stage, t8       0.238     0         0.050    --        --   3.72 die   18_release_stopped.rst
+19   4b66084  GDS, release, base     0.167     0         0.046    0         0    3.39 die   19_release_1_1.rst
+19e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   19_release_1_1.rst
+19t  t8       GDS, release, t8       0.275     0         0.053    0         0    3.72 die   19_release_1_1.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -60,7 +63,9 @@ before the finish stage's repair. Run 17 built commit ``5fec055``: the base (RTL
 patch chain) in one release build. Run 18 built commit ``20103d0`` and
 was stopped after the derivative's repair stage, which read -0.042 ns;
 its row gives the repair stage's own final report when rerun in two
-sessions on that run's finish database. The
+sessions on that run's finish database. Run 19 built commit ``542041c``
+(the base with the RTL of ``4b66084``, the ECO revisions in row 19e and
+the derivative in row 19t) and is the release run of 1.1. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's
