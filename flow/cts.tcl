@@ -30,19 +30,37 @@ clock_tree_synthesis -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers     $::env(CTS_BUFFER_DISTANCE) \
-  -repair_clock_nets
+  -repair_clock_nets {*}$::env(CTS_TREE_OPTIONS)
 
 # The tree builder can leave a subtree's root with more loads than a leaf
 # cluster may have. Its loads are then split among buffers of their own,
 # a cluster each in order
-# of position, so every sink of the net gains the same stage.
+# of position, so every sink of the net gains the same stage. Each buffer is
+# the first of CTS_SPLIT_BUFFERS (cell, largest pin load in pF, ..., cell)
+# whose bound holds the pin capacitance of its group.
+proc split_buffer {group} {
+  set load 0.0
+  foreach iterm $group {
+    set pin [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin]} {
+      set load [expr {$load + [get_property [lindex $pin 0] capacitance]}]
+    }
+  }
+  foreach {master bound} $::env(CTS_SPLIT_BUFFERS) {
+    if {$bound eq "" || $load <= $bound} {
+      return $master
+    }
+  }
+}
+
 set split 0
 set leaf_limit $::env(CTS_CLUSTER_SIZE)
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {![$iterm isOutputSignal] &&
+        !($::env(CTS_SPLIT_SINKS_ONLY) && [string match clkload* [[$iterm getInst] getName]])} {
       lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
     }
   }
@@ -51,7 +69,7 @@ foreach net [$block getNets] {
   for {set first 0} {$first < [llength $loads]} {incr first $leaf_limit} {
     set group [lrange $loads $first [expr {$first + $leaf_limit - 1}]]
     lassign [[lindex $group 0] getAvgXY] found x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clock_split_$split"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [split_buffer $group]] "clock_split_$split"]
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block "clock_split_net_$split"]

@@ -37,6 +37,19 @@ CORE_HEIGHT := 1557.36
 BANK_GAP    := 120
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Small cells at the leaves, where six sinks and 50 um of wire leave
+# sg13g2_buf_4 within the slew limit, sg13g2_buf_8 in the tree and
+# sg13g2_buf_16 at each net's root only. A dummy load costs as much as a
+# leaf, so the tree builder adds none.
+CTS_TREE_OPTIONS     := -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
+CTS_SPLIT_BUFFERS    := sg13g2_buf_4 0.030 sg13g2_buf_8 0.060 sg13g2_buf_16
+CTS_SPLIT_SINKS_ONLY := 1
+
+# ---------------------------------------------------------------------------
 # Repair on the routed database
 # ---------------------------------------------------------------------------
 
