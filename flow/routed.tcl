@@ -163,6 +163,23 @@ proc buffer_drivers_over_limits {master} {
     error "read $lines violations from report_check_types, expected $expected"
   }
 
+  # The violator list leaves out a pin over its limit by less than about
+  # 1 fF (an SRAM output at 64.4 fF against 64), which sign-off counts. The
+  # worst pin of each check is therefore taken too when its slack is negative.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -digits 5
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name] ||
+        [string first / $name] < 0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "pin $name over its limit is not in the design"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+
   set count 0
   dict for {name net} $nets {
     set driver ""
