@@ -152,7 +152,7 @@ CORNERED := env CORNERS="$(TIMING_CORNERS)" $(OPENROAD)
 CTS_INPUTS := flow/cts.tcl flow/sram_clock.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/5_2_stitch.odb
 CTS_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(TIMING_CORNERS) $(FAST_LIB) $(SRAM_FAST_LIB) \
   $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_BUFFER_DISTANCE) $(CTS_TREE_OPTIONS) $(CTS_SPLIT_BUFFERS) \
-  $(CTS_SPLIT_SINKS_ONLY) $(SRAM_CLOCK_OFFSET) $(PORT_CLOCK_WINDOW) $(HOLD_MARGIN)
+  $(CTS_SPLIT_SINKS_ONLY) $(CTS_SPLIT_WIRE_CAP) $(SRAM_CLOCK_OFFSET) $(PORT_CLOCK_WINDOW) $(HOLD_MARGIN)
 
 cts: $(BUILD_DIR)/5_3_cts.odb
 
@@ -322,3 +322,4 @@ include flow/eco.mk
 include flow/equiv.mk
 include flow/handoff.mk
 include flow/derivative.mk
+include flow/power.mk

@@ -36,16 +36,26 @@ clock_tree_synthesis -sink_clustering_enable \
 # cluster may have. Its loads are then split among buffers of their own,
 # a cluster each in order
 # of position, so every sink of the net gains the same stage. Each buffer is
-# the first of CTS_SPLIT_BUFFERS (cell, largest pin load in pF, ..., cell)
-# whose bound holds the pin capacitance of its group.
+# the first of CTS_SPLIT_BUFFERS (cell, largest load in pF, ..., cell) whose
+# bound holds its group's pin capacitance and the wire over the group's
+# bounding box at the platform's clock wire capacitance.
 proc split_buffer {group} {
+  global dbu
   set load 0.0
+  set xs {}
+  set ys {}
   foreach iterm $group {
     set pin [get_lib_pins -quiet [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
     if {[llength $pin]} {
       set load [expr {$load + [get_property [lindex $pin 0] capacitance]}]
     }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set load [expr {$load + $span * $::env(CTS_SPLIT_WIRE_CAP)}]
   foreach {master bound} $::env(CTS_SPLIT_BUFFERS) {
     if {$bound eq "" || $load <= $bound} {
       return $master

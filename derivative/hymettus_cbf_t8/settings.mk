@@ -46,7 +46,7 @@ BANK_GAP    := 120
 # leaf, so the tree builder adds none.
 CTS_TREE_OPTIONS     := -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load
-CTS_SPLIT_BUFFERS    := sg13g2_buf_4 0.030 sg13g2_buf_8 0.060 sg13g2_buf_16
+CTS_SPLIT_BUFFERS    := sg13g2_buf_4 0.040 sg13g2_buf_8 0.080 sg13g2_buf_16
 CTS_SPLIT_SINKS_ONLY := 1
 
 # ---------------------------------------------------------------------------
