@@ -40,6 +40,10 @@ The plan of the derivative at 8 taps (specification, section 12) was
 reviewed the same way, by readers given the requirements and the plan
 with its derivative section. Findings 33 to 37 came from that review.
 
+The power plan of release 1.2 (specification, section 12.7) was reviewed
+by a reader of the requirements, the plan and the design as released in
+1.1. Findings 38 to 42 came from that review.
+
 2 Findings
 ==========
 
@@ -461,3 +465,62 @@ following table.
      - ``make t8-check-format`` and the spare-gate and strip-density items
        of ``make t8-check-targets``: +5.020 ns, 48 spare gates, 54.4%
        (run 17).
+   * - 38
+     - The locked pending row ``*``. The bench is locked with a pending
+       list of the one row ``*``. Had sign-off read ``*`` as a key, a row
+       for an unmet power goal of ``hymettus_cbf_t8`` would be refused by
+       the lock check, and the derivative could only end in a failure
+       while the goal was open.
+     - not a fault
+     - ``*`` covers every key, so the lock stays as it is. The base and
+       the revision with both ECOs keep their pass, so no pending row
+       names them.
+     - ``signoff lock`` in the project's folder (LOCK PASS, 0 pending rows
+       off the locked list) and the lock item of every CI run.
+   * - 39
+     - Trial power read on another netlist's activity and on placement
+       parasitics. Release 1.1's activity misses or misnames a trial
+       tree's new clock nets, and an unannotated gated clock is taken at
+       full rate. Placement parasitics read the register tree about
+       0.5 ns slow and overstate clock wire, which weighs more in a tree
+       of small cells.
+     - serious
+     - ``make power-estimate`` runs the workload on each trial's own
+       netlist, requires 95% of the pins annotated and reads power at
+       typical on global-route parasitics. It was calibrated on release
+       1.1's tree stage and on both routed candidates. The SRAM clock
+       offsets were read again on the chosen tree's extraction.
+     - The trial table and calibration of ``runs/20_power_recovery.rst``,
+       and the SRAM lead item of ``make t8-check-targets`` in run 21.
+   * - 40
+     - Leaves of eight sinks under a fanout limit of eight. A full leaf
+       leaves no pin for the tree stage's port-register alignment, a
+       dummy load on it makes nine loads, and the late split, which
+       counted every input pin, adds a stage to a few sinks only.
+     - serious
+     - Leaves take at most six sinks everywhere (``CTS_CLUSTER_SIZE``),
+       the tree builder adds no dummy loads, and the late split counts
+       real sinks only and sizes its buffer to its group's load.
+     - Sign-off's fanout item and the port-register skew in both modes
+       (run 21), and the sinks-per-leaf table of ``make power-split``.
+   * - 41
+     - A register file for the FFT's delay lines does not fit the outline.
+       One write per sample needs a 128:1 to 8:1 read multiplexer per bit,
+       about 7,800 multiplexers, which takes the starting utilization to
+       about 50% against 46% +-1.
+     - serious
+     - Each delay line is four interleaved sub-lines, each with its own
+       gate (patch 05). It adds 457 cells, and the starting utilization
+       stays within 46% +-1.
+     - The locked bench, coverage and mutants on the patched copy, and the
+       flop rows of ``runs/20_power_recovery.rst`` before and after.
+   * - 42
+     - Skew aim against the setup margin. A rebuilt tree was expected to
+       come nearer the 0.35 ns aim, but balancing the base's tree cost
+       0.21 ns of setup, and the derivative's margin at slow is 0.275 ns.
+       In the ``scan_enable`` mode every register is a port register.
+     - moderate
+     - The skew is reported against the aim and not steered towards it.
+       The port-register skew is read in both modes on every trial.
+     - The clock tables of run 21 at slow in both modes, and the trial
+       table of ``runs/20_power_recovery.rst``.

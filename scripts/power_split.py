@@ -20,7 +20,7 @@ FLOP = re.compile(r"^sg13g2_(sdf|df)")
 GATE = re.compile(r"^sg13g2_slgcp_")
 BUFFER = re.compile(r"^sg13g2_buf_")
 STANDARD_CELL = re.compile(r"^sg13g2_")
-DELAY_LINE = re.compile(r"^[^.]+\.(?:(stage\d+)\.)?line\[\d+\]")
+DELAY_LINE = re.compile(r"^[^.]+\.(?:(stage\d+)\.)?(?:line\[\d+\]|sub_line\\?\[\d+\\?\]\.words\[\d+\])")
 LEAF_BINS = [(1, 1), (2, 2), (3, 3), (4, 4), (5, 5), (6, 6), (7, 8), (9, 16), (17, 32), (33, None)]
 
 DEFINITIONS = """\
@@ -28,8 +28,9 @@ The parts are defined as follows. Every instance of the power table
 belongs to exactly one part.
 
 - Flops: masters sg13g2_sdf* and sg13g2_df*, counted by unit (the first
-  part of the instance name). In a unit, flops named ``line[N]`` form the
-  delay line, per stage where the name holds one.
+  part of the instance name). In a unit, flops named ``line[N]`` or
+  ``sub_line[K].words[N]`` form the delay line, per stage where the name
+  holds one.
 - Clock cells: buffers and inverters of the clock network. The network is
   traced from the ports clk and reg_clk through every cell up to the
   register and macro clock pins, passing clock gates from their CLK pin

@@ -49,6 +49,15 @@ CTS_TREE_OPTIONS     := -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_b
 CTS_SPLIT_BUFFERS    := sg13g2_buf_4 0.040 sg13g2_buf_8 0.080 sg13g2_buf_16
 CTS_SPLIT_SINKS_ONLY := 1
 
+# SRAM clock lead, read again on this tree. The tree stage's target of
+# 0.85 ns on the placement estimate read 0.80 ns on the route stage's
+# extraction (registers 0.34 ns earlier there, the SRAM branches 0.29 ns
+# earlier), and after the finish stage's retune to 0.75 ns the leads lay
+# between 0.56 and 0.85 ns at slow on the routed database. Both targets
+# stay at the base's values.
+SRAM_CLOCK_OFFSET       := 0.85
+SRAM_CLOCK_OFFSET_FINAL := 0.75
+
 # ---------------------------------------------------------------------------
 # Repair on the routed database
 # ---------------------------------------------------------------------------
