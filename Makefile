@@ -198,7 +198,7 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMPS)/route.sha
 
 FINISH_INPUTS := flow/finish.tcl flow/routed.tcl flow/report_timing.tcl flow/sram_clock.tcl flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_2_route.odb
 FINISH_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(ROUTED_DONT_USE) $(TIMING_CORNERS) $(HOLD_MARGIN) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(SRAM_CLOCK_OFFSET_FINAL) $(DROUTE_END_ITER) \
-  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER)
+  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(DRIVE_WORST_PINS)
 
 $(STAMPS)/finish.sha: $(FINISH_INPUTS) FORCE
 	$(call stamp,$(FINISH_INPUTS),$(FINISH_VALUES))
@@ -210,7 +210,7 @@ $(BUILD_DIR)/6_1_final.odb: $(STAMPS)/finish.sha
 # their own, then the first round's, and write the final views.
 FINAL_INPUTS := flow/repair.tcl flow/routed.tcl flow/report_timing.tcl flow/stream_gds.py flow/setup.tcl $(SDC_FILES) $(BUILD_DIR)/6_1_final.odb
 FINAL_VALUES := $(SDC_FILE) $(DONT_USE_CELLS) $(ROUTED_DONT_USE) $(TIMING_CORNERS) $(FINAL_DRV_MARGIN) $(FINAL_SETUP_MARGIN) $(HOLD_MARGIN_FINAL) $(DROUTE_END_ITER) \
-  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(SC_GDS) $(SRAM_GDS)
+  $(FILL_CELLS) $(RCX_RULES) $(CAP_SCALE_SLOW) $(CAP_SCALE_FAST) $(DRIVE_BUFFER) $(DRIVE_WORST_PINS) $(SC_GDS) $(SRAM_GDS)
 
 final: $(BUILD_DIR)/6_final.gds
 

@@ -1013,8 +1013,8 @@ document lists both blocks.
 Release 1.2 lowers the derivative's power on the workload at the typical
 corner to at most 130 mW, of which at most 28 mW in the clock network. The
 block's behaviour is unchanged cycle for cycle, with the same latency,
-throughput, register map and ports. Two patches of the derivative's chain
-and the settings of its clock tree carry the change.
+throughput, register map and ports. A patch of the derivative's chain and
+the settings of its clock tree carry the change.
 
 Each FFT delay line of N words (128, 64, 32, 16 and 8) is held as four
 interleaved sub-lines of N/4 words (patch 05). Input n is written into
@@ -1026,33 +1026,14 @@ its sub-line number, and a line flop is then clocked at one input in four.
 The butterfly result registers keep a gate of their own on the input
 valid.
 
-Registers that load on an enable and were clocked every cycle sit behind a
-clock gate where the group pays for its gate (patch 06). The groups are
-listed in the following table. Each gate takes ``scan_en`` on its test
-input. Where every register of a group has an asynchronous reset, the gate
-is also open while the reset is asserted, so that the registers take their
-reset value at a clock edge in simulation as in silicon. Synchronizer
-stages and the downlink pipe stay ungated.
-
-==================================  ===========  =====  ==========================
-Registers                           Clock        Flops  Gate enable
-==================================  ===========  =====  ==========================
-``held_write/address/wdata``        ``reg_clk``     38  request taken
-``reg_rdata``                       ``reg_clk``     22  acknowledge raised
-``access_write/address/wdata``      ``clk``         38  access taken
-``held_rdata``                      ``clk``         22  access done
-``out_data`` (slot switch)          ``clk``         26  output valid
-``pfb_i``, ``pfb_q``                ``clk``         32  sum valid, I and Q
-``clear_address``                   ``clk``          8  clear busy
-``sample_first/port/branch``        ``clk``          9  slot, or reset
-FFT stage ``index``, ``out_index``  ``clk``      10-16  input valid, or reset
-``primed``, ``fft_port/bin``        ``clk``          9  last stage valid, or reset
-``write_select``, ``written``       ``clk``         16  frame end, or reset
-==================================  ===========  =====  ==========================
+Registers that load on an enable stay on the clock they had. Gating the
+groups that pay for a gate saved about 2 mW, but made their subtrees
+early and left the ``scan_enable`` port-register spread at 0.489 ns
+against 0.5 ns, so it was not adopted.
 
 The clock tree builder uses ``sg13g2_buf_4`` at the leaves, whose six
 sinks and 50 um of wire keep the registers' clock-pin slew within the
 limit, ``sg13g2_buf_8`` in the tree and ``sg13g2_buf_16`` at each net's
 root, and adds no dummy loads. The flow splits a net with more loads than
-a leaf may have with a buffer sized to the pin load of each group. The
+a leaf may have with a buffer sized to the pin and wire load of its group. The
 SRAM branches keep their ``sg13g2_buf_16`` and ``sg13g2_buf_8`` cells.

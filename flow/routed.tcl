@@ -166,9 +166,12 @@ proc buffer_drivers_over_limits {master} {
   # The violator list leaves out a pin over its limit by less than about
   # 1 fF (an SRAM output at 64.4 fF against 64), which sign-off counts. The
   # worst pin of each check is therefore taken too when its slack is negative.
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -digits 5
-  set text [sta::redirect_string_end]
+  set text ""
+  if {$::env(DRIVE_WORST_PINS)} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -digits 5
+    set text [sta::redirect_string_end]
+  }
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name] ||
         [string first / $name] < 0} continue

@@ -119,6 +119,12 @@ FINAL_SETUP_MARGIN   := 0.1
 # limit after repair_design
 DRIVE_BUFFER         := sg13g2_buf_4
 
+# With 1, that buffer also goes to the worst pin of each limit check when
+# its slack is negative, which the violator list leaves out below about
+# 1 fF (flow/routed.tcl). The base's and the ECO revisions' results stand
+# without it.
+DRIVE_WORST_PINS     := 0
+
 # Cells that the repairs on the routed database may not use besides
 # DONT_USE_CELLS. Those repairs time a net that they create without wires
 # (EST-0027), so they take the smallest buffer that meets a limit.
@@ -164,4 +170,4 @@ export DESIGN BUILD_DIR NUM_THREADS TAPS PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF \
   SRAM_CLOCK_OFFSET SRAM_CLOCK_OFFSET_FINAL PORT_CLOCK_WINDOW HOLD_MARGIN FINAL_DRV_MARGIN FINAL_SETUP_MARGIN HOLD_MARGIN_ROUTE HOLD_MARGIN_FINAL ADJUST_METAL2 ADJUST_METAL3 ADJUST_UPPER DROUTE_END_ITER RCX_RULES \
   FILL_CELLS
 
-export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER ROUTED_DONT_USE
+export CAP_SCALE_SLOW CAP_SCALE_FAST DRIVE_BUFFER DRIVE_WORST_PINS ROUTED_DONT_USE

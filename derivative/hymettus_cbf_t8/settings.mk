@@ -69,6 +69,10 @@ SRAM_CLOCK_OFFSET_FINAL := 0.75
 # routed repairs is therefore sg13g2_buf_2.
 ROUTED_DONT_USE := sg13g2_buf_1
 
+# A read-data net of tap bank 2 stayed 0.4 fF over the SRAM's 64 fF at slow
+# in a trial build, below what the violator list reports.
+DRIVE_WORST_PINS := 1
+
 # ---------------------------------------------------------------------------
 # Own checks
 # ---------------------------------------------------------------------------
