@@ -132,7 +132,8 @@ P2     patch 05 with 8 sub-lines; T2 tree                                       
 P3     patch 05; T2 tree, split sized by pin load (candidate A)                                         96.6      23.0     818    511   1741      0     57      18
 P4     as P3, gate leaves clustered by 3 within 100 um                                                  96.8      23.2     809    519   1745      0     57      18
 P5     patches 05 and 06 (gated enables); P3 tree (candidate B)                                         94.7      21.8     749    507   1747      0     73      19
-P6     as P5, split sized by pin and wire load                                                         94.8      22.0     762    520   1721      0     73      19
+P6     as P5, split sized by pin and wire load                                                          94.8      22.0     762    520   1721      0     73      19
+R      as P3, split sized by pin and wire load (release 1.2)                                            96.6      23.0     817    502   1751      0     57      18
 =====  ===========================================================================================  ========  ========  ======  =====  =====  =====  =====  ======
 
 The tree stage's timing of each trial is given in the following table. T4
@@ -154,6 +155,7 @@ P3            2.776    0.475      108     0.010        0.055, 0.047             
 P4            2.727    0.639      108     0.005        0.077, 0.046                0.288, 0.325  0.614 to 1.013
 P5            2.832    0.834      181    -0.389        0.042, 0.046                0.219, 0.474  0.747 to 0.862
 P6            2.816    0.752      121    -0.381        0.047, 0.042                0.205, 0.489  0.769 to 0.949
+R             2.776    0.431      108     0.020        0.056, 0.050                0.163, 0.221  0.644 to 0.981
 =====  ============  =======  =======  ========  ==================  ==========================  ==============
 
 The clock cells were the first lever. Leaves of ``sg13g2_buf_4`` under a
@@ -195,8 +197,8 @@ wire that switches at one clock in eight, so no gate was split.
 Sizing the late split to its group's pin load (P3) left one group of six
 sinks, ordered by height but 461 um apart, on ``sg13g2_buf_4`` in P5, at
 0.181 ns of clock-pin slew at typical. With the group's wire counted as
-well (P6, the committed tree), the worst register clock-pin slew at the
-tree stage is 0.121 ns. P5 and P6 read -0.38 ns of setup at the tree
+well, the worst register clock-pin slew at the tree stage is 0.121 ns on
+P6 and 0.108 ns on R, the tree of release 1.2. P5 and P6 read -0.38 ns of setup at the tree
 stage on the scan enable's path into the new ``reg_clk`` gates of the
 register port; the route stage repaired it (+0.207 ns after detailed
 routing on P5).

@@ -40,6 +40,9 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 19   4b66084  GDS, release, base     0.167     0         0.046    0         0    3.39 die   19_release_1_1.rst
 19e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   19_release_1_1.rst
 19t  t8       GDS, release, t8       0.275     0         0.053    0         0    3.72 die   19_release_1_1.rst
+20   t8       tree trials, t8        see rec.  see rec.  --       --        --   3.72 die   20_power_recovery.rst
+20a  t8       GDS, candidate A, t8   0.265     0         0.042    0         0    3.72 die   20_power_recovery.rst
+20b  t8       GDS, candidate B, t8   0.140     0         0.042    0         0    3.72 die   20_power_recovery.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on

@@ -59,17 +59,17 @@ hymettus_cbf_t8,bench_lane0_deadline_cycles,13
 hymettus_cbf_t8,bench_latency_cycles,1058
 hymettus_cbf_t8,bench_workload_from_ns,113843
 hymettus_cbf_t8,bench_workload_to_ns,154067
-hymettus_cbf_t8,cell_area_um2,1.2236e+06
+hymettus_cbf_t8,cell_area_um2,1.17224e+06
 hymettus_cbf_t8,core_area_um2,3.63824e+06
 hymettus_cbf_t8,die_area_um2,3.72308e+06
 hymettus_cbf_t8,excepted_endpoints,1888
 hymettus_cbf_t8,exceptions,11
-hymettus_cbf_t8,hold_slack_ns,0.031223
+hymettus_cbf_t8,hold_slack_ns,0.04084
 hymettus_cbf_t8,latency_spread_cycles,0
 hymettus_cbf_t8,max_delays_ns,7.1428
 hymettus_cbf_t8,period_ns,7.1428
-hymettus_cbf_t8,power_mw,154.867
-hymettus_cbf_t8,setup_slack_ns,0.274563
-hymettus_cbf_t8,synth_cells,37767
-hymettus_cbf_t8,timed_endpoints,84225
-hymettus_cbf_t8,wire_length_um,2.91878e+06
+hymettus_cbf_t8,power_mw,93.5713
+hymettus_cbf_t8,setup_slack_ns,0.18195
+hymettus_cbf_t8,synth_cells,38224
+hymettus_cbf_t8,timed_endpoints,84305
+hymettus_cbf_t8,wire_length_um,2.97176e+06
