@@ -498,9 +498,13 @@ following table.
        dummy load on it makes nine loads, and the late split, which
        counted every input pin, adds a stage to a few sinks only.
      - serious
-     - Leaves take at most six sinks everywhere (``CTS_CLUSTER_SIZE``),
-       the tree builder adds no dummy loads, and the late split counts
-       real sinks only and sizes its buffer to its group's load.
+     - The tree builder makes leaves of at most six sinks everywhere
+       (``CTS_CLUSTER_SIZE``) and adds no dummy loads, and the late split
+       counts real sinks only and sizes its buffer to its group's load.
+       The tree stage's port-register alignment can still move a register
+       onto a full leaf: the record build of run 21 has three leaves of
+       seven downlink output registers, against the plan's six at port
+       registers. This is open.
      - Sign-off's fanout item and the port-register skew in both modes
        (run 21), and the sinks-per-leaf table of ``make power-split``.
    * - 41

@@ -43,6 +43,7 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 20   t8       tree trials, t8        see rec.  see rec.  --       --        --   3.72 die   20_power_recovery.rst
 20a  t8       GDS, candidate A, t8   0.265     0         0.042    0         0    3.72 die   20_power_recovery.rst
 20b  t8       GDS, candidate B, t8   0.140     0         0.042    0         0    3.72 die   20_power_recovery.rst
+21r  t8       GDS, record, t8        0.182     0         0.041    0         0    3.72 die   21_release_1_2.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -68,7 +69,11 @@ was stopped after the derivative's repair stage, which read -0.042 ns;
 its row gives the repair stage's own final report when rerun in two
 sessions on that run's finish database. Run 19 built commit ``542041c``
 (the base with the RTL of ``4b66084``, the ECO revisions in row 19e and
-the derivative in row 19t) and is the release run of 1.1. The
+the derivative in row 19t) and is the release run of 1.1. Run 20 rebuilt the derivative's tree stage
+in thirteen trials and routed two candidates, with the power estimate of
+each; its rows 20a and 20b are sign-off's figures of candidates A and B.
+Run 21r built commit ``92113e4`` and renewed the derivative's recorded
+figures. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's
