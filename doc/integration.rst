@@ -442,21 +442,21 @@ three corners.
 Release 1.2 changes the derivative inside only. Its ports, pin positions,
 outline, supply, clocks and port budgets are those of release 1.1, and its
 behaviour is unchanged cycle for cycle. The changes that an integrator
-sees are listed in the following table, with the sign-off figures of release
-1.1's release run and of release 1.2's record build.
+sees are listed in the following table, with the sign-off figures of both
+releases' release runs.
 
-==============================  ============  =============
-Figure                          1.1 (run 19)  1.2 (run 21r)
-==============================  ============  =============
-workload power at typical           154.9 mW        93.6 mW
-clock network power                  54.9 mW        21.5 mW
-clock latency of ``clk``, slow      2.094 ns       2.457 ns
-clock skew of ``clk``, slow         0.537 ns       0.548 ns
-setup slack, slow                  +0.275 ns      +0.182 ns
-hold slack, fast                   +0.053 ns      +0.041 ns
-static drop, worst rail               0.218%         0.189%
-cells placed, no fill                 49,158         50,027
-==============================  ============  =============
+==============================  ============  ============
+Figure                          1.1 (run 19)  1.2 (run 21)
+==============================  ============  ============
+workload power at typical           154.9 mW       93.6 mW
+clock network power                  54.9 mW       21.5 mW
+clock latency of ``clk``, slow      2.094 ns      2.460 ns
+clock skew of ``clk``, slow         0.537 ns      0.549 ns
+setup slack, slow                  +0.275 ns     +0.196 ns
+hold slack, fast                   +0.053 ns     +0.042 ns
+static drop, worst rail               0.218%        0.186%
+cells placed, no fill                 49,158        50,034
+==============================  ============  ============
 
 The FFT's delay lines are interleaved sub-lines with a clock gate each
 (specification, section 12.7), and the clock tree is built from smaller
@@ -464,4 +464,4 @@ cells, so the clock reaches the registers later than in release 1.1. The
 Liberty models of release 1.2 carry the new clock-to-output and setup
 figures, and a chip that balanced its clock to release 1.1's models must
 read them again. The models lie within 20 ps of the flat block at the
-three corners (``make t8-check-abstract``, worst 4, 3 and 4 ps in run 21r).
+three corners (``make t8-check-abstract``, worst 4, 3 and 3 ps in run 21).

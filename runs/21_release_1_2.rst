@@ -27,35 +27,35 @@ GDS, is ``runs/21_layout_t8.png`` (``make t8-picture``).
 Figures
 =======
 
-The derivative's figures of release 1.1 and of the record build are
-compared in the following table. They are sign-off's, except the leaves
+The derivative's figures of release 1.1, of the record build and of the
+release build are compared in the following table. They are sign-off's, except the leaves
 (``make power-split``), the SRAM lead, utilization and strip density
 (``make t8-check-targets``), the format stage (``make t8-check-format``)
 and the models (``make t8-check-abstract``, worst port at slow, typical
 and fast).
 
-================================  =============================  ==================================
-Figure                            1.1, run 19                    1.2, run 21r
-================================  =============================  ==================================
-power, typical (goal 130 mW)      154.9 mW                       93.57 mW
-clock network (goal 28 mW)        54.9 mW                        21.49 mW
-setup, slow (func, scan_enable)   +0.275, +0.275 ns              +0.182, +0.182 ns
-setup, scan_shift, slow           +3.940 ns                      +3.071 ns
-setup, typical and fast           +2.075, +2.404 ns              +2.230, +2.506 ns
-hold, slow, typical, fast         +0.239, +0.125, +0.053 ns      +0.137, +0.091, +0.041 ns
-clock latency and skew, clk       2.094, 0.537 ns                2.457, 0.548 ns
-port registers, slow              0.114 func, 0.271 scan_enable  0.252 func, 0.283 scan_enable
-clock-pin slew, typical           51 ps                          120 ps
-SRAM clock lead, slow             0.519 to 0.818 ns              0.560 to 0.826 ns
-clock buffers (sign-off's table)  3,007 buf_16, 50 buf_8         819 buf_16, 502 buf_8, 1,751 buf_4
-deepest clock level               16                             18
-leaves, sinks per leaf            2,084, 5.54                    2,215, 5.22
-static drop, VDD and VSS          0.218%, 0.208%                 0.181%, 0.189%
-synthesized, placed cells         37,767, 49,158                 38,224, 50,027
-utilization, start and final      46.11%, 52.68%                 46.28%, 51.26%
-strip density, format stage       54.4%, +5.020 ns               50.1%, +4.870 ns
-models against the flat block     8, 7, 10 ps                    4, 3, 4 ps
-================================  =============================  ==================================
+================================  =============================  ==================================  ==================================
+Figure                            1.1, run 19                    1.2, run 21r                        1.2, run 21
+================================  =============================  ==================================  ==================================
+power, typical (goal 130 mW)      154.9 mW                       93.57 mW                            93.60 mW
+clock network (goal 28 mW)        54.9 mW                        21.49 mW                            21.49 mW
+setup, slow (func, scan_enable)   +0.275, +0.275 ns              +0.182, +0.182 ns                   +0.196, +0.196 ns
+setup, scan_shift, slow           +3.940 ns                      +3.071 ns                           +3.078 ns
+setup, typical and fast           +2.075, +2.404 ns              +2.230, +2.506 ns                   +2.233, +2.508 ns
+hold, slow, typical, fast         +0.239, +0.125, +0.053 ns      +0.137, +0.091, +0.041 ns           +0.121, +0.085, +0.042 ns
+clock latency and skew, clk       2.094, 0.537 ns                2.457, 0.548 ns                     2.460, 0.549 ns
+port registers, slow              0.114 func, 0.271 scan_enable  0.252 func, 0.283 scan_enable       0.258 func, 0.287 scan_enable
+clock-pin slew, typical           51 ps                          120 ps                              120 ps
+SRAM clock lead, slow             0.519 to 0.818 ns              0.560 to 0.826 ns                   0.564 to 0.826 ns
+clock buffers (sign-off's table)  3,007 buf_16, 50 buf_8         819 buf_16, 502 buf_8, 1,751 buf_4  819 buf_16, 502 buf_8, 1,751 buf_4
+deepest clock level               16                             18                                  18
+leaves, sinks per leaf            2,084, 5.54                    2,215, 5.22                         2,215, 5.22
+static drop, VDD and VSS          0.218%, 0.208%                 0.181%, 0.189%                      0.181%, 0.186%
+synthesized, placed cells         37,767, 49,158                 38,224, 50,027                      38,224, 50,034
+utilization, start and final      46.11%, 52.68%                 46.28%, 51.26%                      46.28%, 51.27%
+strip density, format stage       54.4%, +5.020 ns               50.1%, +4.870 ns                    50.1%, +4.881 ns
+models against the flat block     8, 7, 10 ps                    4, 3, 4 ps                          4, 3, 3 ps
+================================  =============================  ==================================  ==================================
 
 Power by part
 =============
@@ -116,5 +116,34 @@ commit ``993f792``. Its first attempt started at 17:33 and failed at about
 sign-off run, which had passed design, size, structure and antenna, all
 stopped with "No space left on device". The disk held this project's own
 trial builds and earlier release clones. They were deleted, which left
-77 GB free, and the same command was started again at 18:26 in a new clone of the same
-commit (run 21). Its result is not in this record.
+77 GB free, and the same command was started again at 18:26 in a new
+clone of the same commit (run 21).
+
+Run 21 exited 0 at 20:26, after 2 h 00 min, and every part passed. It built the base, the rounding revision on the base's
+routed database, the revision with both ECOs on the rounding revision's,
+and beside them the derivative, with the sign-off, hand-off views and own
+checks of each. The derivative's sign-off run was its release run, and its
+record check judged it against run 21r's rows (21 items). The base and the
+revision with both ECOs were judged against release 1.0.1's rows. The lock
+check ran in the project's folder and passed (LOCK PASS).
+
+.. code-block:: text
+
+   SIGNOFF PASS hymettus_cbf_t8: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS hymettus_cbf: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PARTIAL hymettus_cbf_rounding (not signed off): 21 passed; not run: lock, macros, grid, routing, antenna, power, ir, drc, lvs, rebuilt, levels, faults, record
+   SIGNOFF PASS hymettus_cbf_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The base and the revision with both ECOs came out of run 21 with run 19's
+figures, as the following table
+shows.
+
+===============================  =========================  =========================  =========================
+Figure                           base, run 19               base, run 21               both ECOs, run 21
+===============================  =========================  =========================  =========================
+setup, slow (func, scan_enable)  +0.175, +0.167 ns          +0.175, +0.167 ns          +0.157, +0.157 ns
+setup, scan_shift, slow          +3.984 ns                  +3.984 ns                  +3.321 ns
+hold, slow, typical, fast        +0.223, +0.099, +0.046 ns  +0.223, +0.099, +0.046 ns  +0.144, +0.086, +0.032 ns
+power, clock network             144.6, 51.9 mW             144.6, 51.9 mW             144.7, 51.9 mW
+placed cells, utilization        45,197, 53.04%             45,197, 53.04%             45,303, 53.08%
+===============================  =========================  =========================  =========================

@@ -44,6 +44,9 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 20a  t8       GDS, candidate A, t8   0.265     0         0.042    0         0    3.72 die   20_power_recovery.rst
 20b  t8       GDS, candidate B, t8   0.140     0         0.042    0         0    3.72 die   20_power_recovery.rst
 21r  t8       GDS, record, t8        0.182     0         0.041    0         0    3.72 die   21_release_1_2.rst
+21   4b66084  GDS, release, base     0.167     0         0.046    0         0    3.39 die   21_release_1_2.rst
+21e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   21_release_1_2.rst
+21t  t8       GDS, release, t8       0.196     0         0.042    0         0    3.72 die   21_release_1_2.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -73,7 +76,9 @@ the derivative in row 19t) and is the release run of 1.1. Run 20 rebuilt the der
 in thirteen trials and routed two candidates, with the power estimate of
 each; its rows 20a and 20b are sign-off's figures of candidates A and B.
 Run 21r built commit ``92113e4`` and renewed the derivative's recorded
-figures. The
+figures. Run 21 built commit ``993f792`` (the base with the RTL of
+``4b66084``, the ECO revisions in row 21e and the derivative in row 21t)
+and is the release run of 1.2. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's
