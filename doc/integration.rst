@@ -146,7 +146,9 @@ reset is low.
 Reset            Minimum length                              Clears
 ===============  ==========================================  ==============================================
 ``rst_n``        4 ``clk`` cycles (28.6 ns)                  the ``clk`` domain, the registers and the maps
-``reg_rst_n``    4 ``reg_clk`` cycles (160 ns)               the register port's ``reg_clk`` side
+``reg_rst_n``    4 ``reg_clk`` cycles and 3 ``clk`` cycles,  the register port's ``reg_clk`` side
+                 the longer one (160 ns at the functional
+                 clocks)
 ===============  ==========================================  ==============================================
 
 After ``rst_n`` the block clears all four maps in 256 cycles, and a

@@ -20,9 +20,11 @@ boundary, in enough detail to verify the block from it.
 All times are counted in cycles of the clock named. "Edge n" is the n-th
 rising edge of that clock. An input "at cycle n" is the value sampled at
 edge n. An output "at cycle n" is the value driven after edge n-1 and
-sampled by the receiver at edge n. Vectors are little-endian, and signed
-values are two's complement. ``floor`` is rounding towards minus infinity
-(an arithmetic right shift). ``sat_W(x)`` clamps ``x`` to the range of a
+sampled by the receiver at edge n. A cycle after an asynchronous event,
+such as the release of a reset, counts from the first edge of the clock
+named after the event, which samples the first such cycle. Vectors are
+little-endian, and signed values are two's complement. ``floor`` is
+rounding towards minus infinity (an arithmetic right shift). ``sat_W(x)`` clamps ``x`` to the range of a
 W-bit signed number, from -2^(W-1) to 2^(W-1)-1.
 
 The sizing parameter ``TAPS`` (taps per polyphase branch) lies between 6
@@ -100,10 +102,11 @@ output.
 --------------------------
 
 If a lane's queue is empty at its slot, the slot takes a zero sample (I and
-Q zero). If a lane delivers a sample while its queue holds two samples and
-the slot of that cycle does not take one, the new sample is lost. Either
-event sets the lane's sticky flag in ``STATUS`` (section 6), but only once
-the lane is armed. A lane is armed by its first sample after ``rst_n`` is
+Q zero). A sample that arrives in the cycle of its lane's slot is queued
+after the slot has taken. If a lane delivers a sample while its queue holds
+two samples and the slot of that cycle does not take one, the new sample
+is lost. Either event sets the lane's sticky flag in ``STATUS`` (section
+6), but only once the lane is armed. A lane is armed by its first sample after ``rst_n`` is
 released, so a lane whose first sample comes after its first slots sets no
 flag for them. A slot of a lane that is not yet armed takes zero.
 
@@ -218,9 +221,11 @@ low bits of the 16-bit sample. ``sat_13`` clamps to -4,096 to 4,095.
 Every output frame carries the 256 slots in order, one every two cycles,
 with ``out_valid`` high in the cycle of each slot and low in the cycle
 between. ``out_port`` is ``s[7:5]``, ``out_slot`` is ``s[4:0]``, and
-``out_frame`` is high with slot 0 only. A disabled slot is sent as zero
-with ``out_valid`` high. ``out_data``, ``out_port``, ``out_slot`` and
-``out_frame`` hold their values in the cycles where ``out_valid`` is low.
+``out_frame`` is high with slot 0 and, since it holds, in the cycle after
+it. A disabled slot is sent as zero with ``out_valid`` high. ``out_data``,
+``out_port``, ``out_slot`` and ``out_frame`` hold their values in the
+cycles where ``out_valid`` is low. ``rst_n`` clears ``out_port``,
+``out_slot`` and ``out_frame``, and ``out_data`` holds.
 
 After ``rst_n``, ``out_valid`` stays low until frame 0 is sent. From then
 on the output stream never pauses.
@@ -245,7 +250,8 @@ boundary. A hop request changes the active map at a boundary.
 7. That frame and all later ones use the map that ``NEXT_MAP`` names at
 cycle ``E_f - H + 2``. Several strobes before one boundary act as one.
 A strobe while ``HOP_ENABLE`` is clear is ignored. ``STATUS.HOP_PENDING``
-is set from a strobe until the boundary that takes it.
+is set from cycle ``t + 2`` after a strobe at cycle ``t`` until the
+boundary that takes it.
 
 The active map after ``rst_n`` is map 0. ``hop_strobe`` is ignored while
 ``rst_n`` is low and in the first two cycles after it rises.
@@ -329,17 +335,22 @@ Name           Value    Meaning
 
 The register port is a four-phase request and acknowledge on ``reg_clk``.
 The host sets ``reg_wr``, ``reg_addr`` and ``reg_wdata`` and raises
-``reg_req``. It keeps them until ``reg_ack`` is high, then lowers
-``reg_req``. The block lowers ``reg_ack`` after it sees ``reg_req`` low.
-For a read, ``reg_rdata`` is valid in every cycle in which ``reg_ack`` is
-high. The next request may be raised once ``reg_ack`` is low.
+``reg_req``. It lowers ``reg_req`` once ``reg_ack`` is high, and keeps
+``reg_wr``, ``reg_addr`` and ``reg_wdata`` until it lowers ``reg_req``. If
+``reg_ack`` falls while ``reg_req`` is still high, as ``reg_rst_n`` can
+cause, the request is pending again, and the host keeps it until
+``reg_ack`` rises again. The block lowers ``reg_ack`` after it sees
+``reg_req`` low. For a read, ``reg_rdata`` is valid in every cycle in which
+``reg_ack`` is high. The next request may be raised once ``reg_ack`` is
+low.
 
 The access is performed in the ``clk`` domain. From ``reg_req`` high to
 ``reg_ack`` high takes about 4 ``reg_clk`` cycles plus 8 ``clk`` cycles, and
-the port carries about one access every 8 ``reg_clk`` cycles at the
-functional clocks. The handshake holds at any ratio of the two clocks. It
-is tested with ``clk`` periods from 7.1428 ns to 400 ns (``reg_clk`` at
-40 ns), among them 60, 97 and 250 ns and one period drawn per seed.
+a host that answers at once carries one access every 9 ``reg_clk`` cycles
+for a register and every 10 for a map entry at the functional clocks. The
+handshake holds at any ratio of the two clocks. It is tested with ``clk``
+periods from 7.1428 ns to 400 ns (``reg_clk`` at 40 ns), among them 60, 97
+and 250 ns and one period drawn per seed.
 
 8.2 Resets and the register port
 --------------------------------
@@ -350,7 +361,8 @@ request and acknowledge levels, each crossing on a two-stage synchronizer,
 so either reset may come at any time without the other.
 
 The outcome of each reset against the register port is given in the
-following table.
+following table. A request is pending from the rise of ``reg_req`` until
+the block sees ``reg_req`` low, also after its acknowledge.
 
 ================================  ===========================================================
 Event                             Outcome
@@ -360,7 +372,8 @@ Event                             Outcome
                                   a write that was already performed may be performed a second time
 ``rst_n`` alone, just performed   an access performed in ``clk`` shortly before ``rst_n`` falls may
                                   still be acknowledged up to three ``reg_clk`` cycles after it falls;
-                                  the reset then undoes its effect
+                                  the reset then undoes its effect, unless ``reg_req`` is still high
+                                  when the clear ends
 ``reg_rst_n`` alone, idle         ``reg_ack`` low; ``clk`` domain state unchanged
 ``reg_rst_n`` alone, in flight    ``reg_ack`` low, the request is abandoned; an access already begun in
                                   ``clk`` completes, so a register or map entry holds either its old or
