@@ -291,11 +291,14 @@ level-signoff: final picture
 # Each stage stops on its own checks: an SDC name that matches nothing
 # (every OpenROAD stage), an illegal macro (floorplan), an open supply pin
 # (pdn) and an endpoint without timing (place). The floorplan check follows.
+# It reads placed.odb, or the database that CHECK_DB names: on one with
+# stitched chains, for example 5_2_stitch.odb or 6_final.odb, it traces the
+# chains from port to port.
 ci-flow: place check-floorplan
 
 check-floorplan: $(BUILD_DIR)/5_place.odb
 	$(call run,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
-	@grep -E "^(PASS|FAIL|SKIP) " $(LOGS)/check_floorplan.log
+	@grep -E "^(PASS|FAIL) " $(LOGS)/check_floorplan.log
 
 # The placed floorplan at global route: overflow at the flow's settings and
 # at half capacity by region, and the slack from the tap capture registers

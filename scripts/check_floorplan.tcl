@@ -253,23 +253,222 @@ foreach inst [$block getInsts] {
 verdict [expr {![llength $plain] && $scan_flops > 0}] "every flop a scan flop" \
   "$scan_flops scan flops, [llength $plain] plain"
 
-# A chain runs from a scan_in port to a scan data pin. Before stitching no
-# scan_in port reaches one, and the item is skipped.
-set chains 0
+# Chains: 16, chains 0 to 14 holding the clk flops, balanced in length,
+# and chain 15 the reg_clk flops, none ending on the first stage of a
+# synchronizer. Before stitching the item holds the flow's setting and the
+# ports and flops that the stitch stage splits; flow/stitch.tcl gives every
+# chain but the last to clk and the last to reg_clk. Once the chains are
+# stitched, each is traced from its scan_in port to its scan_out port.
+set chain_target 16
+
+proc port_index {name prefix} {
+  if {[regexp "^${prefix}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
+    return $index
+  }
+  return -1
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port behind a flop's clock pin, through buffers, inverters and
+# clock gates; empty where the path has any other cell
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set output [driver_of $net]
+    if {$output eq ""} {
+      return ""
+    }
+    set cell [$output getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_slgcp_* { set net [[$cell findITerm CLK] getNet] }
+      sg13g2_buf_* -
+      sg13g2_inv_*   { set net [[$cell findITerm A] getNet] }
+      default        { return "" }
+    }
+  }
+  return ""
+}
+
+# Scan ports by index
+set scan_inputs  [dict create]
+set scan_outputs [dict create]
 foreach term [$block getBTerms] {
-  if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} continue
-  foreach iterm [[$term getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      incr chains
-      break
+  set name [$term getName]
+  if {[string match scan_in* $name]} {
+    dict set scan_inputs [port_index $name scan_in] $term
+  } elseif {[string match scan_out* $name]} {
+    dict set scan_outputs [port_index $name scan_out] $term
+  }
+}
+set expected_indices {}
+for {set index 0} {$index < $chain_target} {incr index} {
+  lappend expected_indices $index
+}
+set ports_right [expr {[lsort -integer [dict keys $scan_inputs]] eq $expected_indices &&
+                       [lsort -integer [dict keys $scan_outputs]] eq $expected_indices}]
+verdict [expr {$::env(SCAN_CHAINS) == $chain_target && $ports_right}] "16 scan chains set" \
+  "setting $::env(SCAN_CHAINS), [dict size $scan_inputs] scan_in and [dict size $scan_outputs] scan_out ports"
+
+# Scan flops by clock domain
+set scan_domain [dict create]
+set domain_flops [dict create clk 0 reg_clk 0]
+set other_domain {}
+set stitched 0
+foreach inst [$block getInsts] {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL"} continue
+  if {[$scan_data getNet] ne "NULL"} {
+    set stitched 1
+  }
+  set source [clock_source $inst]
+  dict set scan_domain $inst $source
+  if {[dict exists $domain_flops $source]} {
+    dict incr domain_flops $source
+  } else {
+    lappend other_domain "[$inst getName] from '$source'"
+  }
+}
+dict for {index term} $scan_inputs {
+  if {[$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]]} {
+    set stitched 1
+  }
+}
+
+# The next stop of a scan path: scan data pins and scan_out ports on a net,
+# through buffers and delay cells
+proc scan_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $inst
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The flops of chain index in shift order, or an error text
+proc trace_chain {index} {
+  global scan_inputs
+  if {![dict exists $scan_inputs $index] || [[dict get $scan_inputs $index] getNet] eq "NULL"} {
+    return [list error "no scan_in\[$index\] net"]
+  }
+  set net [[dict get $scan_inputs $index] getNet]
+  set flops {}
+  set seen [dict create]
+  while {1} {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      return [list error "chain $index has [llength $next] successors after [llength $flops] flops"]
+    }
+    set next [lindex $next 0]
+    if {[string match scan_out* $next]} {
+      if {$next ne "scan_out\[$index\]"} {
+        return [list error "chain $index ends at $next"]
+      }
+      return [list flops $flops]
+    }
+    if {[dict exists $seen $next]} {
+      return [list error "chain $index loops at [$next getName]"]
+    }
+    dict set seen $next 1
+    lappend flops $next
+    set net [[$next findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      return [list error "chain $index ends at the open output of [$next getName]"]
     }
   }
 }
-if {$chains == 0} {
-  puts [format "SKIP %-34s %s" "$::env(SCAN_CHAINS) scan chains" "no chain stitched yet"]
+
+set clk_flops     [dict get $domain_flops clk]
+set reg_clk_flops [dict get $domain_flops reg_clk]
+set clk_chains    [expr {$::env(SCAN_CHAINS) - 1}]
+if {!$stitched} {
+  set shortest [expr {$clk_chains > 0 ? $clk_flops / $clk_chains : 0}]
+  set longest  [expr {$clk_chains > 0 ? ($clk_flops + $clk_chains - 1) / $clk_chains : 0}]
+  verdict [expr {$clk_chains == $chain_target - 1 && ![llength $other_domain] &&
+                 $shortest > 0 && $reg_clk_flops > 0}] \
+    "chains 0-14 on clk, 15 on reg_clk" \
+    [format "planned: %d clk chains of %d to %d flops, 1 reg_clk chain of %d flops%s" \
+      $clk_chains $shortest $longest $reg_clk_flops \
+      [expr {[llength $other_domain] ? "; other clocks: [join [lrange $other_domain 0 4] {; }]" : ""}]]
 } else {
-  verdict [expr {$chains == 16 && $::env(SCAN_CHAINS) == 16}] "16 scan chains" \
-    "$chains chains (setting $::env(SCAN_CHAINS))"
+  set problems {}
+  set lengths  {}
+  set traced   [dict create]
+  set domains  {}
+  set ends     {}
+  for {set index 0} {$index < $chain_target} {incr index} {
+    lassign [trace_chain $index] kind value
+    if {$kind eq "error"} {
+      lappend problems $value
+      lappend lengths 0
+      continue
+    }
+    lappend lengths [llength $value]
+    set wanted [expr {$index < $chain_target - 1 ? "clk" : "reg_clk"}]
+    set wrong 0
+    foreach inst $value {
+      dict incr traced $inst
+      if {[dict get $scan_domain $inst] ne $wanted} {
+        incr wrong
+      }
+    }
+    if {$wrong} {
+      lappend problems "chain $index holds flops of another clock than $wanted ($wrong)"
+    }
+    if {![llength $value]} {
+      lappend problems "chain $index is empty"
+    } elseif {[string match {*.stage1$*} [[lindex $value end] getName]]} {
+      lappend problems "chain $index ends on synchronizer stage [[lindex $value end] getName]"
+    }
+  }
+  set twice 0
+  dict for {inst count} $traced {
+    if {$count > 1} {
+      incr twice
+    }
+  }
+  set missing [expr {[dict size $scan_domain] - [dict size $traced]}]
+  if {$twice || $missing} {
+    lappend problems "$missing scan flops in no chain, $twice in more than one"
+  }
+  set clk_lengths [lrange $lengths 0 end-1]
+  if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+    lappend problems "clk chains not balanced"
+  }
+  verdict [expr {![llength $problems] && $::env(SCAN_CHAINS) == $chain_target}] \
+    "chains 0-14 on clk, 15 on reg_clk" \
+    [format "traced: clk chains of %d to %d flops, reg_clk chain of %d flops%s" \
+      [tcl::mathfunc::min {*}$clk_lengths] [tcl::mathfunc::max {*}$clk_lengths] [lindex $lengths end] \
+      [expr {[llength $problems] ? "; [join [lrange $problems 0 4] {; }]" : ""}]]
 }
 
 if {$failures} {

@@ -82,7 +82,7 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check, the same function group, flow through placement, `--early` run and floorplan check for the derivative on its patched copy, the kept-bit check, the four-state reset check, and the self-test of those two checks; on commit `993f792` its 17 steps passed in 1,171 s of step time on this host with the release build beside it (1,179 s on `9d11c2f` with nothing else running) |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check (its chain item holds the chain setting, the scan ports and the scan flops' clocks on the placed database, and traces each chain from port to port on a stitched one given as `CHECK_DB`), the same function group, flow through placement, `--early` run and floorplan check for the derivative on its patched copy, the kept-bit check, the four-state reset check, and the self-test of those two checks; on commit `993f792` its 17 steps passed in 1,171 s of step time on this host with the release build beside it (1,179 s on `9d11c2f` with nothing else running) |
 | `make signoff` | the release build: the base to GDS, its clock tables, its whole sign-off beside both ECO stages and their sign-off, the hand-off views of the base and of the revision with both ECOs, and the project's own checks, and beside all of it the derivative to GDS with its sign-off, views and checks (`make t8-level-signoff`); fails if any part fails (`SIGNOFF_ARGS=--record` writes the base's and the ECO revisions' rows of `runs/signoff.csv`, `T8_SIGNOFF_ARGS=--record` the derivative's; `T8_SIGNOFF_ARGS=--release` makes the derivative's run a release run, as in run 19) |
 | `make t8-TARGET` | any target at the derivative's level `hymettus_cbf_t8`, in `build/hymettus_cbf_t8/`, on the patched copy of the sources that `make t8-source` writes there (for example `make t8-place`, `make t8-handoff`, `make t8-checks`) |
 | `make judge-floorplan`, `make t8-judge-floorplan` | the floorplan at global route on the tree stage: overflow at the flow's settings and at half capacity by region, the capture-to-operand slack and the MAC's placed slack (`scripts/report_floorplan_route.tcl`) |
