@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. 22_scan_chain_check.rst : the floorplan check's chain item
+.. 22_scan_chain_check.rst : the floorplan check's chain item, rtl retry
 .. ===========================================================================
 
-==========================================
-Run 22: the floorplan check's chain item
-==========================================
+=============================================================
+Run 22: the floorplan check's chain item and the rtl retry
+=============================================================
 
 The floorplan check (``scripts/check_floorplan.tcl``, ``make
 check-floorplan``) holds the placed design and the flow's settings to the
@@ -52,10 +52,12 @@ runs the check on a later database.
 Runs
 ====
 
-Both levels were built through the stitch stage from an empty build
-folder, from the sources of commit ``da04ba6`` (flow as in release 1.2),
-at 8 threads (base) and 6 threads (derivative), and checked with the
-changed script:
+Both levels were built from an empty build folder, from the sources of
+commit ``da04ba6`` (RTL and flow as in release 1.2), at 8 threads (base)
+and 6 threads (derivative) through the stitch stage and at 8 and 7 threads
+from there to the GDS. Both ECO revisions were built on the base's routed
+database at 7 threads. No sign-off run other than the ``rtl`` check below
+read these builds. The changed script checked:
 
 =================================  ==================================================================
 Database                           Chain items
@@ -73,7 +75,8 @@ derivative ``5_2_stitch.odb``      PASS: traced ``clk`` chains of 762 to 763 flo
 The traced lengths equal those of the stitch stage's own report
 (``reports/scan_chains.txt``: chains 0 to 2 of 739 flops, 3 to 14 of 738,
 15 of 109 on the base). Every other item of the check passed on all four
-databases.
+databases. On each level's ``6_final.odb``, after the tree, the repairs and
+hold buffering, the check traced the same lengths and passed.
 
 Bad inputs
 ==========
@@ -99,3 +102,23 @@ The landing checks run the check on the placed database of each level, so
 they hold the setting, the scan ports and the flops' clocks; the traced
 chains are held where the check is given a stitched database, and by the
 stitch stage's own trace, which stops the stage on a broken chain.
+
+Equivalence retry
+=================
+
+Sign-off's ``rtl`` check leaves the product registers of the FFT rotators
+to random cycles (pending row ``rtl-products``, reason starting
+``tool:``). It was run again, ``signoff run ... --only rtl``, with
+sign-off 1.6d on these builds:
+
+=============================  ===========================================  =============================
+Block                          Compare points on random cycles              ``make check-products``
+=============================  ===========================================  =============================
+base                           119 of 35,801 (270 s)                        PASS, rotators 1 and 3
+revision with both ECOs        122 of 35,822 (250 s)                        PASS, rotators 1 and 3
+derivative                     121 of 37,194 (274 s)                        PASS, rotators 1 and 3
+=============================  ===========================================  =============================
+
+Each point left to random cycles is a rotator product register, as in
+runs 13 to 21, and the ``rtl`` check passed with that note on each block.
+The rounding revision was not retried. The row stays open.

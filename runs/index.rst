@@ -47,7 +47,7 @@ fp   a576131  placement, 2 variants  see rec.  see rec.  --       0         --  
 21   4b66084  GDS, release, base     0.167     0         0.046    0         0    3.39 die   21_release_1_2.rst
 21e  ECO      GDS, both ECOs         0.157     0         0.032    0         0    3.39 die   21_release_1_2.rst
 21t  t8       GDS, release, t8       0.196     0         0.042    0         0    3.72 die   21_release_1_2.rst
-22   4b66084  stitch, both levels    --        --        --       --        --   3.39 die   22_scan_chain_check.rst
+22   4b66084  GDS, three blocks      --        --        --       --        --   3.39 die   22_scan_chain_check.rst
 ===  =======  =====================  ========  ========  =======  ========  ===  =========  ===========================
 
 The WNS, TNS, hold and DRC of runs 03 to 07 are the sign-off command's, on
@@ -79,10 +79,11 @@ each; its rows 20a and 20b are sign-off's figures of candidates A and B.
 Run 21r built commit ``92113e4`` and renewed the derivative's recorded
 figures. Run 21 built commit ``993f792`` (the base with the RTL of
 ``4b66084``, the ECO revisions in row 21e and the derivative in row 21t)
-and is the release run of 1.2. Run 22 built both levels through the
-stitch stage from the sources of commit ``da04ba6`` and ran the floorplan
-check's chain items on their placed and stitched databases; its area is
-the base's die. The
+and is the release run of 1.2. Run 22 built the base, both ECO revisions
+and the derivative from the sources of commit ``da04ba6``, ran the
+floorplan check's chain items on their placed, stitched and final
+databases and sign-off's ``rtl`` check on them, and ran no other sign-off
+check; its area is the base's die. The
 figures of runs 10 and 12 are the sign-off command's on their trial
 databases, those of run 11 are the route stage's own on extracted
 parasitics with the capacitance per corner, before the finish stage's

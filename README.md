@@ -64,7 +64,7 @@ The figures are the sign-off command's, unless the row names another source. The
 Closed: release 1.2 (run 21, tag `v1.2`): the derivative `hymettus_cbf_t8` has `SIGNOFF PASS` under `--release` in all three modes with both power goals met (93.60 mW against 130, clock 21.49 mW against 28), the base and the revision with both ECOs kept `SIGNOFF PASS` with their record checks against release 1.0.1, and every own check passed, the hand-off models of all three blocks within 20 ps of the flat block among them. Releases 1.1 (run 19) and 1.0.1 (run 15) stay closed.
 
 Open:
-- Sign-off's `rtl` equivalence leaves the FFT rotators' product registers to random runs on every level (run 21: 119 of 35,801 compare points on the base, 122 of 35,822 on the revision with both ECOs, 121 of 37,194 on the derivative); `make check-products` stands in and proves them (row `rtl-products`, reason starting `tool:`).
+- Sign-off's `rtl` equivalence leaves the FFT rotators' product registers to random runs on every level (runs 21 and 22: 119 of 35,801 compare points on the base, 122 of 35,822 on the revision with both ECOs, 121 of 37,194 on the derivative; run 22 retried the check with sign-off 1.6d on new builds); `make check-products` stands in and proves them (row `rtl-products`, reason starting `tool:`).
 - Hold at fast on the revision with both ECOs is +0.032 ns, since the ECO finish stage repairs hold with no margin; the base holds +0.046 ns. The ECO finish stage has no second repair round: its buffers are judged without wires as the repair stage's were in run 18; both ECO revisions passed in runs 17, 19 and 21.
 - Clock skew of `clk` at slow is 0.525 ns on the base and 0.549 ns on the derivative, against an aim of 0.35 ns. The trees are left as built, as the derivative's plan asks: balancing the base's tree cost 0.21 ns of setup at the route stage (`runs/11_clock_tree_trial.rst`), and the derivative's smaller cells lengthened its insertion delay.
 - The stitch stage is not exactly repeatable, and with it the stages after it: from identical inputs it gave two outcomes on the base (runs 15 and 18 against runs 17 and 19) and on the derivative (runs 17 and 19 against run 18). The two first differ at the stitch stage's last command, `optimize_mirroring`, which mirrored one flop differently (`u_fft32_sdf.stage0.line[909]` on the base, `line[3980]` on the derivative); the stages before it wrote byte-identical databases, and the route stage gave identical logs whenever its inputs were equal. The cause lies in OpenROAD 26Q2: in a session with several threads, `optimize_mirroring` orders nets of equal wire length by their memory addresses, and reruns of the stitch stage at four threads gave both outcomes, at one thread one outcome each time. OpenROAD's pull request 10573 ("dpl: make optimize_mirroring deterministic") adds a tie-break on the net's id; the installed build behaves as before it. The stitch stage's sort of two tie nets by their handles, which also spell addresses, changes the database ids from run to run without changing the DEF; with it, one rerun at one thread gave the other outcome, so a one-thread stitch stage alone is no cure, and neither change was made for this release.
@@ -82,7 +82,7 @@ The tools needed are those of the machine image: `signoff` (the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check (its chain item holds the chain setting, the scan ports and the scan flops' clocks on the placed database, and traces each chain from port to port on a stitched one given as `CHECK_DB`), the same function group, flow through placement, `--early` run and floorplan check for the derivative on its patched copy, the kept-bit check, the four-state reset check, and the self-test of those two checks; on commit `993f792` its 17 steps passed in 1,171 s of step time on this host with the release build beside it (1,179 s on `9d11c2f` with nothing else running) |
+| `make ci` | the landing checks, also run by `.ci/run`: model self-test, document parse, test cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the bench and coverage of each ECO revision, the flow through placement, `signoff run --early` on the placed database, the floorplan check (its chain item holds the chain setting, the scan ports and the scan flops' clocks on the placed database, and traces each chain from port to port on a stitched one given as `CHECK_DB`), the same function group, flow through placement, `--early` run and floorplan check for the derivative on its patched copy, the kept-bit check, the four-state reset check, and the self-test of those two checks; on commit `db26039` its 17 steps passed in 1,593 s of step time on seven cores beside a layout build (1,171 s on `993f792` beside the release build) (1,179 s on `9d11c2f` with nothing else running) |
 | `make signoff` | the release build: the base to GDS, its clock tables, its whole sign-off beside both ECO stages and their sign-off, the hand-off views of the base and of the revision with both ECOs, and the project's own checks, and beside all of it the derivative to GDS with its sign-off, views and checks (`make t8-level-signoff`); fails if any part fails (`SIGNOFF_ARGS=--record` writes the base's and the ECO revisions' rows of `runs/signoff.csv`, `T8_SIGNOFF_ARGS=--record` the derivative's; `T8_SIGNOFF_ARGS=--release` makes the derivative's run a release run, as in run 19) |
 | `make t8-TARGET` | any target at the derivative's level `hymettus_cbf_t8`, in `build/hymettus_cbf_t8/`, on the patched copy of the sources that `make t8-source` writes there (for example `make t8-place`, `make t8-handoff`, `make t8-checks`) |
 | `make judge-floorplan`, `make t8-judge-floorplan` | the floorplan at global route on the tree stage: overflow at the flow's settings and at half capacity by region, the capture-to-operand slack and the MAC's placed slack (`scripts/report_floorplan_route.tcl`) |
